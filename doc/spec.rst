@@ -1,0 +1,500 @@
+..
+   ==========================================================================
+   spec.rst : Waikato-TSA block specification
+   ==========================================================================
+
+=================================
+Waikato-TSA Block Specification
+=================================
+
+1. Function
+===========
+
+Waikato-TSA measures how a signal source settles after a frequency hop. It
+takes decimated complex samples from the down-converter, and after every hop
+of 32 new samples it windows the newest 128 samples, transforms them with a
+256-point FFT, finds the spectral peak and interpolates its frequency. It then
+demodulates the same 128 samples at that frequency and reports the phase, the
+magnitude and a settled flag. Results leave as 64-bit records on an
+AXI4-Stream. Configuration packets travel in the sample stream, and their
+replies travel in the result stream.
+
+The block is built in IHP SG13G2 as one flat layout with six single-port
+256 x 32 SRAMs. It has two clocks, ``clk_core`` at 137.5 MHz and ``clk_ddc``
+at 80 MHz, which are asynchronous to each other. The ports, registers and
+record formats are given in the interface description (doc/interface.rst).
+
+1.1 Units
+---------
+
+The units below are kept as separate modules through synthesis, so that the
+floorplan can find each by its instance name.
+
+=====================  ====================  ===========================================
+Instance               Module                Function
+=====================  ====================  ===========================================
+``u_sample_fifo``      tsa_sample_fifo       AXI4-Stream slave on clk_ddc, asynchronous
+                                             FIFO of 33-bit words, flush handshake
+``u_config``           tsa_config            decodes configuration words, register map
+``u_window_store``     tsa_window_store      four sample banks, write and read arbitration
+``u_window``           tsa_window            Kaiser window, (-1)^n rotation
+``u_fft``              tsa_fft               256-point R2²SDF transform
+``u_peak``             tsa_peak              power, running maximum, spectrum banks,
+                                             interpolation
+``u_fine``             tsa_fine              NCO, demodulation, sum, CORDIC, settle test
+``u_formatter``        tsa_formatter         records, output FIFO, m_axis slice
+=====================  ====================  ===========================================
+
+The SRAM, the clock gate, the synchronizer and the reset synchronizer are used
+only through the wrappers ``tsa_sram_256x32``, ``tsa_clock_gate``,
+``tsa_sync`` and ``tsa_reset_sync``.
+
+2. Data Flow
+============
+
+2.1 Samples and frames
+----------------------
+
+A sample word carries I in ``s_axis_tdata[31:16]`` and Q in
+``s_axis_tdata[15:0]``, both signed 16-bit. Words with ``s_axis_tuser`` high
+are configuration words (section 5) and are not samples.
+
+Samples are numbered from 0 in the order in which they are accepted after the
+last flush (section 6). Sample *m* is stored raw at window-store index
+``m mod 1024``, in bank ``m[1:0]`` at address ``m[9:2]``.
+
+A frame is started when the sample count since the flush reaches a multiple of
+32 and is at least 128. The frame holds the 128 newest samples, so its first
+sample is ``m - 127`` when sample *m* completes the hop. Samples within a frame
+are numbered *n* = 0 to 127, oldest first. The first frame after a flush
+therefore ends on sample 127, and no frame ever contains a sample that was not
+written since the flush.
+
+Frames are numbered by the hop number, which counts every frame started since
+``rst_core_n`` was released, modulo 4096. The first frame has hop number 0.
+
+2.2 Hop throttling
+------------------
+
+Frames start at least 256 ``clk_core`` cycles apart. The sample that completes
+a hop is not accepted until 256 cycles after the previous frame started, so
+``s_axis_tready`` falls while input is offered faster than 32 samples in 256
+core cycles (17.19 MS/s). Every hop then gives exactly one spectrum, and no hop
+is lost. The throughput figure of the workload run is the mean number of
+``clk_core`` cycles between consecutive peak records, and must be 256 or less.
+
+2.3 Window
+----------
+
+The window is the Kaiser window of 128 points with beta = 4.088, the value
+chosen in the wideband receiver dissertation, section 4. Its coefficients are
+
+    w[n] = I0(beta * sqrt(1 - ((2n - 127) / 127)^2)) / I0(beta)
+
+and are stored as unsigned 15-bit integers
+
+    c[n] = min(32767, floor(w[n] * 32768 + 0.5)),   c[127 - n] = c[n]
+
+so that only c[0] to c[63] are held in the ROM. Their sum is about 76 x 32768.
+
+For each component x (I or Q) of sample n, with W = ``FFT_WIDTH``:
+
+    p  = x * c[n]                      (31-bit signed)
+    xw = p >>> (34 - W)                (arithmetic shift, truncation)
+    xr = xw if n is even, else -xw     ((-1)^n rotation)
+
+A full-scale sample gives ``|xw| <= 2^(W-4)``, one eighth of the transform's
+range (three guard bits). The rotation moves DC to bin 128, where truncation
+noise of the transform is lowest, as the fixed-point FFT scaling paper derives
+in its section on the rotated FFT.
+
+2.4 Transform
+-------------
+
+The transform is a 256-point radix-2² single-path delay-feedback FFT,
+decimation in frequency, with natural input order and bit-reversed output
+order. Its input is the 128 rotated samples of a frame followed by 128 zeros,
+which are implied and never stored. It accepts one sample per cycle and
+delivers one bin per cycle. Static scaling follows the fixed-point FFT scaling
+paper: the data are halved once after every radix-2² stage, and every
+reduction truncates.
+
+Every stage boundary carries W-bit two's complement components. The result is
+defined on an array X[0..255] that holds the frame's samples xr followed by
+zeros. Stages s = 0 to 3 are applied in turn, with L = 256 / 4^s, H = L / 2
+and Q = L / 4, to every block of L elements starting at b = 0, L, 2L, ...:
+
+1. First butterfly (BF2I), for i = 0 to H - 1:
+   ``X[b+i], X[b+i+H] = X[b+i] + X[b+i+H], X[b+i] - X[b+i+H]``
+   (W + 1 bits, exact).
+2. Second butterfly (BF2II), for i = 0 to Q - 1, in the first half
+   ``X[b+i], X[b+i+Q] = X[b+i] + X[b+i+Q], X[b+i] - X[b+i+Q]``, and in the
+   second half the same with the second operand multiplied by -j
+   (``(re, im) -> (im, -re)``) on ``X[b+H+i]`` and ``X[b+H+i+Q]``
+   (W + 2 bits, exact).
+3. Halving: each component becomes ``v >>> 1``. It must then fit W bits, which
+   the guard bits ensure for any tone within full scale. A value that does not
+   fit wraps (its low W bits are kept), and the reference model counts such
+   wraps.
+4. Twiddle, after stages 0, 1 and 2 only: the element at offset
+   ``q * Q + i`` of its block (q = 0 to 3, i = 0 to Q - 1) is multiplied by
+   ``exp(-2j pi e / 256)`` with ``e = i * r(q) * 4^s`` and
+   r = (0, 2, 1, 3) for q = 0, 1, 2, 3.
+
+The twiddle factors are held as W-bit integers with 1.0 = 2^(W-2):
+
+    C(e) = floor(cos(2 pi e / 256) * 2^(W-2) + 0.5)
+    S(e) = floor(-sin(2 pi e / 256) * 2^(W-2) + 0.5)
+    re' = (re * C - im * S) >>> (W - 2)
+    im' = (re * S + im * C) >>> (W - 2)
+
+and re' and im' are reduced to W bits like the halving. The output in slot j
+(j = 0 to 255, in the order the bins leave the transform) is bin
+``k = bitrev8(j)``. Bin k is the frequency ``(k - 128) / 256`` cycles per
+sample.
+
+2.5 Word alignment and guard bits
+---------------------------------
+
+A single tone grows coherently through the transform. The window's coefficient
+sum is about 76 (in units of 1.0), and the four halvings divide by 16, so a tone
+of amplitude A at the transform input gives a bin of about 4.75 A. With a
+full-scale sample at 2^(W-4), the largest bin is about 0.59 of the W-bit range,
+and every intermediate node stays within its range. The reference model counts
+wrapped nodes, and the test cases of full-scale tones on a bin and half-way
+between bins, across the whole band, must give none.
+
+2.6 Peak search
+---------------
+
+For each bin the power is ``P = re^2 + im^2``, an unsigned value of 2W bits.
+A running maximum is kept over the bins in the order in which they leave the
+transform: the first bin initializes it, and a later bin replaces it only when
+its power is strictly greater. Equal powers therefore keep the bin that left
+the transform first. The maximum's bin is k0 and its power P0.
+
+Each bin is also written, at its natural index k, into one of the two spectrum
+banks (I in bits 31:16 and Q in bits 15:0, each sign-extended from W bits).
+Successive frames use the banks alternately, so one bank is written while the
+other is read for the previous frame.
+
+2.7 Interpolation
+-----------------
+
+The neighbours ``km = (k0 - 1) mod 256`` and ``kp = (k0 + 1) mod 256`` are read
+from the spectrum bank of the frame, and their powers Pm and Pp are computed
+as in 2.6. Then
+
+    N = Pp - Pm
+    D = 2 * (2 * P0 - Pm - Pp)
+
+Because P0 is the maximum, ``|N| <= D / 2``. When D is zero (a flat or zero
+spectrum) the offset is 0 and the record's flat flag is set. Otherwise
+
+    q      = floor(|N| * 256 / D)          (0 to 128)
+    offset = -q if N < 0, else q
+
+The coarse frequency is the signed offset from bin 128 in units of 1/256 bin,
+17 bits (9 integer and 8 fraction bits):
+
+    F = (k0 - 128) * 256 + offset          (-32896 to 32767)
+
+2.8 Fine stage
+--------------
+
+The fine stage re-reads the frame's 128 raw samples and demodulates them with
+an NCO at the coarse frequency. The NCO phase is a 32-bit accumulator that
+starts at zero on the frame's first sample and advances by
+``inc = F * 2^16 (mod 2^32)`` per sample:
+
+    phi[0] = 0,   phi[n+1] = phi[n] + inc   (mod 2^32)
+
+The top 8 bits ``a = phi[n][31:24]`` address a cosine and sine table of 12-bit
+signed values with 1.0 = 2^10:
+
+    Cn = floor(cos(2 pi a / 256) * 1024 + 0.5)
+    Sn = floor(sin(2 pi a / 256) * 1024 + 0.5)
+
+Each raw sample (I, Q) is rotated back by the NCO phase and summed over the
+frame:
+
+    yr = (I * Cn + Q * Sn) >>> 10
+    yi = (Q * Cn - I * Sn) >>> 10
+    Zr = sum of yr,  Zi = sum of yi       (24-bit signed, exact)
+
+Phase and magnitude come from a vectoring CORDIC on (Zr, Zi), in 27-bit signed
+x and y and a 16-bit phase z in units of 2^-16 turn. If Zr < 0 the vector is
+first turned by half a turn (x = -Zr, y = -Zi, z = 0x8000), else x = Zr,
+y = Zi, z = 0. Then for i = 0 to 13, with ``A[i] = floor(atan(2^-i) / (2 pi) *
+65536 + 0.5)``:
+
+    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+where each line uses the old x and y. The phase is z modulo 2^16 and the
+magnitude is the final x, a 26-bit unsigned value that carries the CORDIC gain
+of about 1.6468.
+
+2.9 Settle test
+---------------
+
+The phase of a steady tone advances by 32 samples at its frequency between
+successive frames. This advance is removed before the comparison, so that a
+settled source gives a constant result whatever its frequency:
+
+    d = (phase[h] - phase[h-1] - 32 * F[h]) mod 2^16,  taken as signed 16-bit
+    dF = F[h] - F[h-1]
+
+The reference is valid when the fine stage computed frame h - 1 and no flush
+has occurred since. The frame is settled when the reference is valid,
+``|dF| <= FREQ_TOL`` and ``|d| <= PHASE_TOL``, with the tolerances that the
+frame carries (section 5.2).
+
+2.10 Records
+------------
+
+Each frame gives a peak record (type 1) when its interpolation ends and a fine
+record (type 2) when its CORDIC ends. A configuration read gives a reply
+record (type 3). The field layouts are in the interface description. Peak
+records leave in hop order, fine records in hop order and replies in request
+order. The order between the three kinds is not specified.
+
+3. Timing and Throughput
+========================
+
+3.1 Clocks
+----------
+
+====================  ===========  ===========  =====================  =================
+Clock                 Frequency    Period       Setup uncertainty      Hold uncertainty
+====================  ===========  ===========  =====================  =================
+``clk_core``          137.5 MHz    7.272 ns     0.22 ns                0.05 ns
+``clk_ddc``           80 MHz       12.5 ns      0.40 ns                0.05 ns
+both, shift mode      25 MHz       40 ns        as above               as above
+====================  ===========  ===========  =====================  =================
+
+The clocks are asynchronous. The only crossings are the sample FIFO's Gray
+pointers, its data words, the flush handshake flags and the reset inputs.
+
+3.2 Budgets
+-----------
+
+The window store has four single-port banks, so it offers 1,024 accesses in a
+hop of 256 cycles. The demand in a hop is given below in order of priority.
+
+=====================  =====================  ===========================================
+Requester              Accesses in a hop      Arbitration
+=====================  =====================  ===========================================
+transform reader       128 in one burst       first, never stalls
+writer                 at most 32             second, waits at most two cycles
+fine reader            128                    third, retries in the next cycle
+=====================  =====================  ===========================================
+
+A fine read that loses retries in the next cycle. Because the transform reader
+and the fine reader both step one address a cycle, a lost read usually finds
+another bank on its retry, and a fine pass stalls about ten times at most.
+
+The handoff from the last bin leaving the transform to the NCO running on the
+new frequency takes at most 21 ``clk_core`` cycles. An assertion in the RTL
+checks this bound.
+
+=====================================================  ========
+Step                                                   Cycles
+=====================================================  ========
+power of the last bin, compare and update              3
+read k0 - 1 and k0 + 1 from the spectrum bank          4
+neighbour powers                                       2
+numerator and denominator                              1
+division, 8 fraction bits                              8
+frequency to the fine stage, two pipeline registers    2
+NCO load                                               1
+total                                                  21
+=====================================================  ========
+
+The fine pass of a frame (128 reads, the demodulation pipeline and the CORDIC)
+ends within the hop in which it starts.
+
+3.3 Paths
+---------
+
+The SRAM's clock-to-output is 5.0 to 5.4 ns at the slow corner
+(slow_1p08V_125C). With 5% OCV and 0.22 ns of uncertainty, about 1.2 ns is
+left, so every read-data bit goes straight into a flop placed at the macro's
+pin edge. Address and write data have more than 4 ns of slack and may pass
+through the bank multiplexers. Every other path has about 5.5 ns of logic.
+The window, twiddle and demodulation multipliers are pipelined in at least two
+stages. The running-maximum compare and update takes one cycle per bin and
+keeps at least 1.5 ns of placed slack, because the final revision adds its
+exclusion test to the same cycle.
+
+4. Output Stream
+================
+
+The result formatter holds an output FIFO of eight 64-bit entries. Two
+entries are reserved for configuration replies:
+
+- A frame is admitted when its peak record is ready and the entries in use,
+  plus those promised to fine records of admitted frames, number at most four.
+  Its peak record is then written and one entry is promised to its fine
+  record.
+- Otherwise both records of the frame are dropped and ``DROP_COUNT``
+  increments (saturating). Records are thus dropped a hop at a time, and the
+  gap shows in the hop numbers.
+- A reply is written when the entries in use plus those promised number fewer
+  than eight. Otherwise the configuration decoder stalls, no further word is
+  read from the sample FIFO, and ``s_axis_tready`` falls once that FIFO is
+  full. Replies are never dropped.
+
+5. Configuration
+================
+
+5.1 Packets
+-----------
+
+A word with ``s_axis_tuser`` high is a configuration word. It is decoded in
+stream order with the samples around it. A write updates a register. A read
+produces one reply record with the register's value. Writes produce no reply.
+The word format and the register map are in the interface description.
+
+5.2 When a write takes effect
+-----------------------------
+
+The tolerances are captured for each frame when the frame starts and travel
+with it to the settle test. A write therefore applies to every frame whose
+last sample follows the write in the stream, and to no frame before it,
+whatever the input rate.
+
+6. Resets and Flush
+===================
+
+6.1 Resets
+----------
+
+``rst_core_n`` and ``rst_ddc_n`` are active low. Each is asserted
+asynchronously and released synchronously to its own clock through
+``tsa_reset_sync``. In shift mode (``test_mode`` = 1) the synchronizers are
+bypassed, so the resets are controlled from the pins.
+
+6.2 Flush of the sample FIFO
+----------------------------
+
+A reset of either domain flushes both sides of the sample FIFO. Neither
+pointer is cleared asynchronously while the other side can sample it. The
+``clk_ddc`` side holds ``s_axis_tready`` low, raises a flush request, and
+clears its write pointer only when the core acknowledges that it has stopped
+reading and cleared its read pointer. The request and the acknowledgement are
+levels that cross through ``tsa_sync``. A core reset flushes the FIFO through
+the same handshake once the core leaves reset.
+
+On a flush the core clears its sample count, discards every frame in flight
+(in the window store, the transform, the peak search and the fine stage),
+suppresses every record of those frames not yet written to the output FIFO,
+and invalidates the settle reference. Words still in the sample FIFO,
+configuration words among them, are discarded.
+
+6.3 Reset of one domain alone
+-----------------------------
+
+The table below gives what each reset does to the state that the user sees.
+
+=============================  =============================  =============================
+State                          ``rst_core_n`` alone           ``rst_ddc_n`` alone
+=============================  =============================  =============================
+sample FIFO                    flushed                        flushed
+frames in flight               discarded                      discarded, records suppressed
+registers (FREQ_TOL and so on)  reset values                   kept
+DROP_COUNT                     0                              kept
+hop number                     restarts at 0                  continues
+output FIFO                    emptied                        kept, drains normally
+``m_axis_tvalid``              low during reset               unaffected
+``s_axis_tready``              low until the flush ends       low until the flush ends
+=============================  =============================  =============================
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` rises only after the flush handshake has ended, a few
+``clk_ddc`` cycles after the later reset is released. A word offered in the
+first cycle after a reset ends is therefore held by the source until
+``s_axis_tready`` rises, and it becomes sample 0 (or the first configuration
+word) of the new stream. After a reset the first frame needs 128 new samples.
+
+7. Scan and Test
+================
+
+``scan_en`` and ``test_mode`` are low in functional mode. In shift mode both
+are high and both clocks run at 25 MHz. Every flop is a scan flop. Chains 0 to
+7 hold ``clk_core`` flops and chain 8 holds ``clk_ddc`` flops, so no chain
+mixes clocks and no lockup latch is needed. No chain ends on the first stage
+of a synchronizer. Clock gates take their test enable from ``scan_en``.
+The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
+stitched in the layout.
+
+8. Sizing Parameter
+===================
+
+``FFT_WIDTH`` in ``tsa_pkg`` sets the transform's word width W. It is planned
+at 12 and may lie between 11 and 14 after trial synthesis, with the
+throughput unchanged. Every record field fits 64 bits at W = 14.
+
+9. Physical Plan
+================
+
+9.1 Utilization
+---------------
+
+Utilization is the standard-cell area of the netlist after synthesis and scan
+replacement (without fill, tap, decap or repair buffers) over the core area
+less the six SRAM footprints. At RTL freeze the core is sized so that the base
+netlist is at 52%. The sign-off command's ``utilisation_pct`` counts macros
+and every placed cell, so it reads higher. The floorplan check reports both.
+
+9.2 Outline
+-----------
+
+The die is a rectangle of exactly 3:2 with the long side west to east. The
+core is the die less a 15 um margin on each side. The SRAM
+(RM_IHPSG13_1P_256x32_c2_bm_bist) measures 416.64 x 118.78 um, so the six
+footprints take 296,931 um².
+
+9.3 Macros
+----------
+
+The SRAMs stand in two rows flush with the north and south core edges, their
+pin edges facing the logic in the middle (north row R0, south row MX). The
+window banks take the west end of each row (banks 0 and 2 north, 1 and 3 south,
+40 um apart), and spectrum bank 0 (north) and 1 (south) take the east end.
+Halos are 20 um, and the channels between macros are kept free of standard
+cells by placement blockages. The middle of each row, about 400 um wide, is
+free.
+
+9.4 Logic and pins
+------------------
+
+The logic follows the data from west to east in the middle band: the FIFO and
+configuration at the west edge, the window store logic and window multipliers
+next to the window banks with the fine stage below them, the transform across
+the centre, the peak search next to the spectrum banks, and the formatter at
+the east edge.
+
+Pins are on Metal3 at the west and east edges and on Metal4 at the south edge.
+The sample stream, ``clk_ddc`` and ``rst_ddc_n`` are on the west edge, the
+result stream on the east edge, and the scan and test pins, ``clk_core`` and
+``rst_core_n`` on the south edge in the free gap of the SRAM row, with
+``clk_core`` at its middle.
+
+9.5 Power grid
+--------------
+
+Metal1 follow-pin rails run west to east. TopMetal1 stripes run south to north
+at about 75 um pitch, form the block's VDD and VSS pins, and drop to Metal1
+through via stacks. Metal5 stripes cross each SRAM row and join its Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to TopMetal1. ``VDDARRAY!`` is on
+VDD. Signals use Metal1 to Metal5 only, and TopMetal2 belongs to the chip.
+The static IR drop is at most 3% of the supply on each rail.
+
+9.6 Clock tree
+--------------
+
+``clk_core`` has about 9,000 sinks. Its tree uses clusters of at most 8, the
+kit's fanout limit, and the SRAMs' clock arrives before that of their
+read-data flops. Clock gates stand at each unit's enable, chiefly for the
+transform's delay lines when no frame is in flight.
