@@ -197,17 +197,22 @@ spectrum) the offset is 0 and the record's flat flag is set. Otherwise
 The coarse frequency is the signed offset from bin 128 in units of 1/256 bin,
 17 bits (9 integer and 8 fraction bits):
 
-    F = (k0 - 128) * 256 + offset          (-32896 to 32767)
+    F = (k0 - 128) * 256 + offset          (-32896 to 32640)
 
 2.8 Fine stage
 --------------
 
 The fine stage re-reads the frame's 128 raw samples and demodulates them with
 an NCO at the coarse frequency. The NCO phase is a 32-bit accumulator that
-starts at zero on the frame's first sample and advances by
-``inc = F * 2^16 (mod 2^32)`` per sample:
+advances by ``inc = F * 2^16 (mod 2^32)`` per sample and passes zero on sample
+64, near the frame's centre:
 
-    phi[0] = 0,   phi[n+1] = phi[n] + inc   (mod 2^32)
+    phi[0] = -64 * inc,   phi[n+1] = phi[n] + inc   (mod 2^32)
+
+With the reference at the centre, an error of a few 1/256 bin in F moves the
+measured phase by little. Referred to the first sample, the same error moves
+it by about 64 times as much, and a steady tone at a low level then fails the
+settle test.
 
 The top 8 bits ``a = phi[n][31:24]`` address a cosine and sine table of 12-bit
 signed values with 1.0 = 2^10:
@@ -246,7 +251,8 @@ settled source gives a constant result whatever its frequency:
     dF = F[h] - F[h-1]
 
 The reference is valid when the fine stage computed frame h - 1 and no flush
-has occurred since. The frame is settled when the reference is valid,
+has occurred since. The fine stage computes every frame, also one whose records
+are dropped at the output FIFO, so a drop does not clear the reference. The frame is settled when the reference is valid,
 ``|dF| <= FREQ_TOL`` and ``|d| <= PHASE_TOL``, with the tolerances that the
 frame carries (section 5.2).
 
