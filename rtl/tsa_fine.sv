@@ -31,9 +31,7 @@ module tsa_fine
 
   logic                reading;
   logic [6:0]          read_count;
-  logic                receiving;
   logic [6:0]          sample_count;
-  logic                sample_accept;
 
   logic signed [11:0]  cosine;
   logic signed [11:0]  sine;
@@ -92,8 +90,7 @@ module tsa_fine
     end
   end
 
-  assign fine_request  = reading;
-  assign sample_accept = fine_data_valid && receiving;
+  assign fine_request = reading;
 
   // ==========================================================================
   // NCO and demodulation
@@ -102,7 +99,7 @@ module tsa_fine
   tsa_fine_nco u_nco (
     .clk       (clk),
     .load      (nco_start),
-    .step      (sample_accept),
+    .step      (fine_data_valid),
     .increment (frequency[15:0]),
     .cosine    (cosine),
     .sine      (sine)
@@ -178,7 +175,6 @@ module tsa_fine
       nco_start       <= 1'b0;
       reading         <= 1'b0;
       read_count      <= 7'd0;
-      receiving       <= 1'b0;
       sample_count    <= 7'd0;
       product_valid   <= '0;
       product_last    <= '0;
@@ -200,20 +196,14 @@ module tsa_fine
         read_count <= read_count + 7'd1;
       end
 
-      if (flush || (sample_accept && sample_count == LAST_SAMPLE)) begin
-        receiving <= 1'b0;
-      end else if (start) begin
-        receiving <= 1'b1;
-      end
-
       if (start) begin
         sample_count <= 7'd0;
-      end else if (sample_accept) begin
+      end else if (fine_data_valid) begin
         sample_count <= sample_count + 7'd1;
       end
 
-      product_valid <= flush ? 2'b00 : {product_valid[1], sample_accept};
-      product_last  <= {product_last[1], sample_accept && sample_count == LAST_SAMPLE};
+      product_valid <= flush ? 2'b00 : {product_valid[1], fine_data_valid};
+      product_last  <= {product_last[1], fine_data_valid && sample_count == LAST_SAMPLE};
       sum_done      <= product_valid[2] && product_last[2] && !flush;
 
       if (flush) begin

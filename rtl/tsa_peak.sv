@@ -127,7 +127,8 @@ module tsa_peak
   // ==========================================================================
 
   // A frame writes one bank while the other serves the previous frame's
-  // neighbour reads, so reads always go to the bank not being written.
+  // neighbour reads, so reads always go to the bank not being written. The
+  // step count rests at zero, so the first read also needs handoff_active.
   assign write_data   = {16'(bin_re), 16'(bin_im)};
   assign read_below   = handoff_active && (handoff_step == STEP_READ_BELOW);
   assign read_above   = (handoff_step == STEP_READ_ABOVE);

@@ -15,21 +15,22 @@ module tsa_peak_divider #(
 
   logic [WIDTH-1:0] remainder;
   logic [WIDTH-1:0] divisor;
-  logic [WIDTH:0]   difference;
+  logic [WIDTH-1:0] difference;
   logic             fits;
   logic [WIDTH-1:0] kept;
 
-  // quotient = floor(numerator * 256 / (2 * half_denominator)) for a
-  // numerator of at most half_denominator. Each step compares the remainder
-  // with D / 2 before doubling it, which is the same test as 2 r >= D and
-  // keeps every value one bit narrower.
-  assign difference = {1'b0, remainder} - {1'b0, divisor};
-  assign fits       = !difference[WIDTH];
-  assign kept       = fits ? difference[WIDTH-1:0] : remainder;
+  // quotient = floor(numerator * 256 / D), with D = 2 * half_denominator
+  // and numerator <= D / 2. Comparing the remainder with D / 2 before
+  // doubling it is the same test as 2 r >= D and keeps every value one bit
+  // narrower. The remainder stays below D, so the difference lies within
+  // +-D / 2 and its top bit is the sign.
+  assign difference = remainder - divisor;
+  assign fits       = !difference[WIDTH-1];
+  assign kept       = fits ? difference : remainder;
 
-  // Steps run on every clock after the load, and the caller takes the
-  // quotient eight clocks later. The kept value is below D / 2, so its top
-  // bit is zero and the doubling drops it.
+  // Steps run on every clock after the load, and the quotient is complete
+  // eight clocks later. The kept value is below D / 2, so the doubling
+  // drops a zero.
   always_ff @(posedge clk) begin
     if (load) begin
       remainder <= numerator;
