@@ -1,0 +1,118 @@
+# ============================================================================
+# place.tcl : global and detailed placement with a timing report
+# ============================================================================
+
+source flow/config.tcl
+set run_dir $::env(RUN_DIR)
+set_thread_count $threads
+
+read_liberty $cell_slow_lib
+read_liberty $sram_slow_lib
+read_db $run_dir/4_grid.odb
+
+# A constraint that names nothing stops the run, since it would leave its
+# paths unconstrained or wrongly bounded.
+utl::teeStringBegin
+read_sdc constraints/tsa_func.sdc
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
+    error "constraints/tsa_func.sdc: $line"
+}
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+    -clock $min_signal_layer-$max_signal_layer
+foreach cell $dont_use { set_dont_use [get_lib_cells $cell] }
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Every switching port gets its own buffer beside the pin. scan_en and
+# test_mode are constant in both modes and keep none.
+buffer_ports
+
+set placement_options [list -density $place_density]
+if {$timing_driven} { lappend placement_options -timing_driven }
+global_placement {*}$placement_options
+
+# ----------------------------------------------------------------------------
+# Design repair and detailed placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair here gives the placement report real buffering on the long
+# control nets. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+
+# The first round strings chains of rebuffer cells along some paths and then
+# gives up on them. The chains go, and a second round without the buffer
+# move sizes and clones instead.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+}
+puts "removing [llength $chained] chained rebuffer cells"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $run_dir/reports/check_placement.rpt
+
+# New buffers need their supply pins joined.
+global_connect
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set timing $run_dir/reports/place_timing.rpt
+report_worst_slack -max > $timing
+report_tns >> $timing
+report_worst_slack -min >> $timing
+report_checks -path_delay max -group_path_count $report_paths \
+    -fields {slew capacitance fanout} -digits 3 >> $timing
+
+# The running-maximum compare and update in u_peak must keep its margin for
+# the final revision's exclusion test.
+if {![llength [get_pins -quiet $compare_pattern]]} {
+    error "compare pattern $compare_pattern names no pin"
+}
+report_checks -path_delay max -to [get_pins $compare_pattern] \
+    -fields {slew capacitance fanout} -digits 3 > $run_dir/reports/place_compare.rpt
+
+set summary [open $run_dir/reports/place.rpt w]
+puts $summary [format "%-22s %12.3f" wns_ns [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-22s %12.3f" tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-22s %12.3f" hold_wns_ns [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set compare_slack [get_property [lindex [find_timing_paths -path_delay max \
+    -to [get_pins $compare_pattern]] 0] slack]
+puts $summary [format "%-22s %12.3f" compare_slack_ns $compare_slack]
+set cells 0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr cells
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] \
+                                    * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts $summary [format "%-22s %12d" cells $cells]
+puts $summary [format "%-22s %12.1f" cell_area_um2 $cell_area]
+close $summary
+
+write_db $run_dir/5_place.odb
