@@ -20,17 +20,40 @@ foreach cell $dont_use { set_dont_use [get_lib_cells $cell] }
 # Ties and buffers
 # ----------------------------------------------------------------------------
 
-# One tie cell for each load, before the buffers go, since a tie may drive
-# several buffers.
-foreach {cell pin} [concat $tie_low $tie_high] {
-    set lib_cell [get_lib_cells $cell]
-    set library [get_name [get_property $lib_cell library]]
-    repair_tie_fanout -separation $tie_separation $library/$cell/$pin
-}
-
 # The area script of synthesis buffers for its own delay model. Placement
 # repair buffers again with real distances.
 remove_buffers
+
+# Every flop has a reset pin, so each flop without a reset in the RTL has its
+# pin tied high. One tie cell per load would add about 9,800 cells, so each
+# tie serves up to the kit's fanout limit of loads, taken in name order so
+# that a tie serves neighbours of one register.
+set block [ord::get_db_block]
+set tie_count 0
+foreach {cell pin} [concat $tie_low $tie_high] {
+    set master [[ord::get_db] findMaster $cell]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set net [[$inst findITerm $pin] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads [list [[$iterm getInst] getName] $iterm] }
+        }
+        set loads [lsort -index 0 -dictionary $loads]
+        for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+            incr tie_count
+            set tie [odb::dbInst_create $block $master tie_share_$tie_count]
+            set tie_net [odb::dbNet_create $block tie_share_net_$tie_count]
+            [$tie findITerm $pin] connect $tie_net
+            foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+                set iterm [lindex $load 1]
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+        }
+    }
+}
+puts "tie cells added for sharing: $tie_count"
 
 # ----------------------------------------------------------------------------
 # Scan replacement

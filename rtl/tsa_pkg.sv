@@ -5,7 +5,7 @@
 package tsa_pkg;
 
   // Transform word width, planned 12, accepted 11 to 14
-  parameter int FFT_WIDTH = 12;
+  parameter int FFT_WIDTH = 11;
 
   parameter int HOP_BITS  = 12;
 

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_tests.sh : the project's test command
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/tests
+passed=0
+failed=0
+failures=()
+
+# A step passes only on exit status 0; its log stays in build/tests.
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" > "build/tests/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED, last lines of build/tests/$name.log:"
+        tail -20 "build/tests/$name.log" | sed 's/^/   /'
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+
+step model          python3 -m pytest -q tests/test_model.py
+step cases_current  python3 tests/gen_cases.py --check
+
+# ----------------------------------------------------------------------------
+# Function: lock, design, bench, mutants
+# ----------------------------------------------------------------------------
+
+step function  signoff run signoff/tsa.toml --only lock,design,bench,mutants \
+                   --out build/signoff/ci-function
+
+# ----------------------------------------------------------------------------
+# Flow through placement, its checks and the early sign-off run
+# ----------------------------------------------------------------------------
+
+step flow  make ci-flow
+
+echo
+if ((failed)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
