@@ -437,9 +437,25 @@ stitched in the layout.
 8. Sizing Parameter
 ===================
 
-``FFT_WIDTH`` in ``tsa_pkg`` sets the transform's word width W. It is planned
-at 12 and may lie between 11 and 14 after trial synthesis, with the
-throughput unchanged. Every record field fits 64 bits at W = 14.
+``FFT_WIDTH`` in ``tsa_pkg`` sets the transform's word width W. It may lie
+between 11 and 14, with the throughput unchanged, and every record field fits
+64 bits at W = 14. Trial synthesis of the full RTL with the flow's script gave
+the counts below (logic cells without buffers and ties, run place-5).
+
+=====  ============  ==============
+W      Logic cells   Area (um²)
+=====  ============  ==============
+11     44,517        810,982
+12     47,930        870,567
+13     50,891        924,202
+=====  ============  ==============
+
+W is set to 11, the width nearest the planned 31,000 cells. At W = 11 the
+reference model finds no wrapped node for full-scale tones on and between bins
+across the band, and the coarse frequency lies within 13/256 bin of the tone.
+The planned size is corrected to about 45,000 logic cells and 810,000 um² of
+logic before scan replacement. The estimate of 31,000 missed the cell count,
+not the area, which lies within 4% of the plan's 840,000 um².
 
 9. Physical Plan
 ================
