@@ -32,7 +32,7 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_ddc_n", "active": "low", "sync": false}],
   "bench": {"top": "tsa_tb", "files": ["tb/tsa_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 4,
-            "plusargs": ["+test=workload", "+test=tones", "+test=flat", "+test=sweep", "+test=config", "+test=stalls", "+test=backpressure", "+test=core_reset", "+test=ddc_reset", "+test=pingpong"]},
+            "plusargs": ["+test=workload", "+test=tones", "+test=flat", "+test=sweep", "+test=config", "+test=stalls", "+test=backpressure", "+test=core_reset", "+test=ddc_reset", "+test=resets", "+test=pingpong"]},
   "spec": "doc/spec.rst",
   "model": "model/tsa_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],

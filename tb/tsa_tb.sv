@@ -39,6 +39,7 @@ module tsa_tb;
   localparam logic [3:0] OP_DROPS      = 4'h9;
   localparam logic [3:0] OP_MEASURE    = 4'hA;
   localparam logic [3:0] OP_ALIGN      = 4'hB;
+  localparam logic [3:0] OP_BOTH_RESET = 4'hC;
   localparam logic [3:0] OP_END        = 4'hF;
 
   // m_axis_tready modes
@@ -604,6 +605,27 @@ module tsa_tb;
     flush_watch = 1'b1;
   endtask
 
+  // Both resets together, one released a few clk_ddc cycles after the other
+  // (rst_ddc_n first when bit 8 is set).
+  task automatic pulse_both_resets(logic [31:0] argument);
+    s_axis_tvalid = 1'b0;
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b0;
+    rst_ddc_n  = 1'b0;
+    segment++;
+    segment_core[segment] = 1'b1;
+    oldest_segment = segment;
+    set_ready(32'd0);
+    repeat (10) @(negedge clk_ddc);
+    if (argument[8]) rst_ddc_n  = 1'b1;
+    else             rst_core_n = 1'b1;
+    repeat (argument[7:0]) @(negedge clk_ddc);
+    rst_core_n  = 1'b1;
+    rst_ddc_n   = 1'b1;
+    flush_watch = 1'b1;
+  endtask
+
   task automatic set_ready(logic [31:0] argument);
     case (argument[31:28])
       READY_RANDOM: begin
@@ -649,6 +671,7 @@ module tsa_tb;
 
         OP_CORE_RESET: pulse_core_reset(int'(argument));
         OP_DDC_RESET:  pulse_ddc_reset(int'(argument));
+        OP_BOTH_RESET: pulse_both_resets(argument);
 
         OP_DRAIN: begin
           s_axis_tvalid = 1'b0;

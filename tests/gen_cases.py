@@ -44,6 +44,7 @@ OP_SEED       = 0x8
 OP_DROPS      = 0x9
 OP_MEASURE    = 0xA
 OP_ALIGN      = 0xB
+OP_BOTH_RESET = 0xC
 OP_END        = 0xF
 
 READY_HIGH   = 0x0
@@ -210,6 +211,11 @@ class Case:
 
     def align(self, cycles):
         self.op(OP_ALIGN, cycles)
+
+    def both_resets(self, gap, ddc_first):
+        self.op(OP_BOTH_RESET, (int(ddc_first) << 8) | gap)
+        self.tsa.flush(core_reset=True)
+        self._boundary()
 
     def measure(self, first, last):
         self.op(OP_MEASURE, (first << 16) | last)
@@ -420,26 +426,40 @@ def case_config():
         case.tone(freq, amplitude, 1)
 
     # Tolerance boundaries: each frame gets a tolerance of exactly its own
-    # step, or one less. The frequency is nudged until the lowest bit that can
-    # matter is set in the step (bit 1 for the phase step, which is always
-    # even), so that a tolerance bit stuck at either level changes the flag.
+    # step, or one less. Among candidate jumps before the hop, the one whose
+    # step covers the most register bits not yet covered is taken: bits set
+    # in an exact tolerance (a bit stuck at 0 clears the flag) and bits clear
+    # in a tolerance one less (a bit stuck at 1 sets it). The phase step is
+    # always even, so bit 0 of PHASE_TOL can never change a flag.
     case.until_hop_end(freq, amplitude)
     boundary_from = len(case.frames)
     expected = []
-    for address, other, slack in ((PHASE_TOL, FREQ_TOL, 0), (PHASE_TOL, FREQ_TOL, -1),
-                                  (PHASE_TOL, FREQ_TOL, -1), (PHASE_TOL, FREQ_TOL, 0),
-                                  (FREQ_TOL, PHASE_TOL, 0), (FREQ_TOL, PHASE_TOL, -1),
-                                  (FREQ_TOL, PHASE_TOL, -1), (FREQ_TOL, PHASE_TOL, 0)):
-        for nudge in range(1, 60):
-            trial = freq + nudge * 0.013 / 256
-            frame = case.peek(trial, amplitude, HOP)[0]
+    covered = {(FREQ_TOL, 0): 0, (FREQ_TOL, -1): 0, (PHASE_TOL, 0): 1, (PHASE_TOL, -1): 1}
+    plan  = [(FREQ_TOL, scale, slack) for scale in (0.05, 0.5, 5.0, 60.0) for slack in (0, -1)]
+    plan += [(PHASE_TOL, scale, slack) for scale in (0.01, 0.1, 0.4, 0.5) for slack in (0, -1)]
+    for address, scale, slack in plan:
+        other = PHASE_TOL if address == FREQ_TOL else FREQ_TOL
+        best = None
+        for trial in range(24):
+            jump = scale * (0.6 + 0.05 * trial)
+            trial_freq = freq + (jump / 256 if address == FREQ_TOL else 0.0)
+            saved = case.phase
+            if address == PHASE_TOL:
+                case.phase += jump
+            frame = case.peek(trial_freq, amplitude, HOP)[0]
+            case.phase = saved
             step = abs(frame["phase_step"] if address == PHASE_TOL else frame["freq_step"])
-            lowest = 2 if address == PHASE_TOL else 1
-            if step & lowest and step % lowest == 0:
-                break
-        else:
-            raise AssertionError("config: no step with the wanted low bits")
-        freq = trial
+            tolerance = step + slack
+            if tolerance < 0:
+                continue
+            bits = tolerance if slack == 0 else ~tolerance & 0xFFFF
+            gain = bin(bits & ~covered[(address, slack)]).count("1")
+            if best is None or gain > best[0]:
+                best = (gain, trial_freq, jump, step, bits)
+        gain, freq, jump, step, bits = best
+        covered[(address, slack)] |= bits
+        if address == PHASE_TOL:
+            case.phase += jump
         case.write(other, 0xFFFF)
         case.write(address, step + slack)
         case.tone(freq, amplitude, HOP)
@@ -469,7 +489,7 @@ def case_config():
         raise AssertionError(f"config: PHASE_TOL 0x200 did not restore settled {flags}")
     if not all(flags[chirp_from + 1:tight_from]) or any(flags[tight_from:tight_from + 3]):
         raise AssertionError(f"config: FREQ_TOL 0 did not clear settled {flags}")
-    if settled_flags(case)[boundary_from:boundary_from + 8] != expected:
+    if settled_flags(case)[boundary_from:boundary_from + len(expected)] != expected:
         raise AssertionError(f"config: boundary flags {settled_flags(case)[boundary_from:]}")
     if not all(settled_flags(case)[wide_from:wide_from + 4]):
         raise AssertionError("config: widest tolerances did not settle every frame")
@@ -608,6 +628,46 @@ def case_ddc_reset():
     return case
 
 
+def case_resets():
+    case = Case("resets", seed=11)
+    amplitude = 0.6 * FULL_SCALE
+
+    def segment(freq):
+        case.write(SCRATCH, 0x00A5)
+        case.tone(freq, amplitude, FRAME + 2 * HOP)
+        case.read(HOP_COUNT)
+        case.read(SCRATCH)
+        case.tone(freq, amplitude, 2 * HOP + 11)
+
+    segment(-61.7 / 256)
+
+    # rst_ddc_n while the flush of a core reset is under way
+    case.core_reset(20)
+    case.idle(2)
+    case.ddc_reset(4)
+    segment(33.3 / 256)
+
+    # rst_core_n just after a flush of rst_ddc_n
+    case.ddc_reset(5)
+    case.idle(1)
+    case.core_reset(10)
+    segment(-7.9 / 256)
+
+    # both together, released in either order
+    case.both_resets(3, ddc_first=True)
+    segment(88.8 / 256)
+    case.both_resets(5, ddc_first=False)
+    segment(-115.2 / 256)
+
+    # two flushes back to back, the first in mid-frame
+    case.align(60)
+    case.ddc_reset(3)
+    case.idle(1)
+    case.ddc_reset(3)
+    segment(17.5 / 256)
+    return case
+
+
 def case_pingpong():
     case = Case("pingpong", seed=10)
     amplitude = 0.5 * FULL_SCALE
@@ -630,6 +690,7 @@ CASES = {
     "backpressure": case_backpressure,
     "core_reset":   case_core_reset,
     "ddc_reset":    case_ddc_reset,
+    "resets":       case_resets,
     "pingpong":     case_pingpong,
 }
 

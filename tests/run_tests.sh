@@ -30,14 +30,25 @@ step() {
 # Model and vectors
 # ----------------------------------------------------------------------------
 
+# The committed vectors must be what the generator writes from the model.
+cases_current() {
+    rm -rf build/tests/cases
+    python3 tests/gen_cases.py --out build/tests/cases || return 1
+    local name
+    for name in build/tests/cases/*/; do
+        name=$(basename "$name")
+        diff -r "build/tests/cases/$name" "tests/cases/$name" || return 1
+    done
+}
+
 step model          python3 -m pytest -q tests/test_model.py
-step cases_current  python3 tests/gen_cases.py --check
+step cases_current  cases_current
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, mutants
+# Function: lock, design, bench, coverage, mutants
 # ----------------------------------------------------------------------------
 
-step function  signoff run signoff/tsa.toml --only lock,design,bench,mutants \
+step function  signoff run signoff/tsa.toml --only lock,design,bench,coverage,mutants \
                    --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
