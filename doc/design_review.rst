@@ -114,9 +114,10 @@ argument, model checks by their function in tests/test_model.py.
        starts, so a phase compared hop to hop never settles. Tones at
        multiples of eight bins hide it.
      - serious
-     - The NCO starts at zero phase on each frame's first sample, and the
-       advance of 32 samples at the coarse frequency is removed before the
-       comparison (specification 2.8, 2.9).
+     - The NCO phase has a fixed reference in every frame (zero on sample 64,
+       the frame's centre, which also makes the phase insensitive to small
+       frequency errors), and the advance of 32 samples at the coarse
+       frequency is removed before the comparison (specification 2.8, 2.9).
      - Model check of the settle test at 4 bins and other frequencies; bench
        runs ``workload`` and ``sweep``.
    * - SR-2
@@ -145,9 +146,9 @@ argument, model checks by their function in tests/test_model.py.
        local maximum, so a local-maximum test rejects the bin that the
        requirements ask for.
      - serious
-     - To be settled with the final revision's record format: the strongest
-       bin more than four bins away is always reported, and a flag marks one
-       that is not a local maximum.
+     - The strongest bin more than four bins away is always reported, with
+       offset 0 and a flag when it is not a local maximum (specification 10).
+       The record format awaits approval with the final revision.
      - Final revision bench, two tones four to six bins apart (not built
        yet).
 

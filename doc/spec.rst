@@ -520,3 +520,26 @@ The static IR drop is at most 3% of the supply on each rail.
 kit's fanout limit, and the SRAMs' clock arrives before that of their
 read-data flops. Clock gates stand at each unit's enable, chiefly for the
 transform's delay lines when no frame is in flight.
+
+10. Final Revision
+==================
+
+The final revision adds second-peak reporting to the peak search. It is not
+part of the base revision, and its record format awaits approval, so the rules
+below are planned, not built.
+
+The second peak is the strongest bin more than four bins from the main peak k0
+(circular distance, so bins k0 - 4 to k0 + 4 are excluded). It is always
+reported when the spectrum has such a bin, in a type 4 record after the main
+peak's handoff. When the second peak's bin is a local maximum (not smaller
+than either neighbour) it is interpolated as in 2.7. When it is not, because it
+lies on the slope of a stronger tone inside the excluded range, its offset is 0
+and a flag in the record marks it. The search keeps the maximum of each aligned
+group of 8 bins in the same one-cycle compare as the main maximum, takes the
+best group clear of k0 +/- 4 once k0 is known, and reads the bins of the partly
+excluded groups again from the idle spectrum bank.
+
+The final revision's testbench will cover single tones in 1/8-bin steps across
+the band and two tones four to six bins apart, among them a main tone at bin
+100 with a tone of half its amplitude at bin 104, where the strongest bin
+outside the exclusion is 105 and is not a local maximum.
