@@ -32,7 +32,7 @@ place:     $(BUILD)/5_place.odb
 
 # Each stage depends on a digest of its inputs, which is rewritten only when
 # their content changes, so that a touched file alone rebuilds nothing.
-INPUTS_synth     := $(RTL) design.json flow/config.tcl flow/synth.tcl
+INPUTS_synth     := $(RTL) flow/config.tcl flow/synth.tcl
 INPUTS_scan      := $(BUILD)/1_synth.v flow/config.tcl flow/scan.tcl
 INPUTS_floorplan := $(BUILD)/2_scan.odb flow/config.tcl flow/floorplan.tcl
 INPUTS_grid      := $(BUILD)/3_floorplan.odb flow/config.tcl flow/grid.tcl
@@ -65,6 +65,54 @@ $(BUILD)/4_grid.odb: $(BUILD)/grid.digest
 $(BUILD)/5_place.odb: $(BUILD)/place.digest
 	$(call stage,5_place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place.rpt
+
+# ============================================================================
+# Back end
+# ============================================================================
+
+.PHONY: stitch cts route finish gds picture
+
+stitch: $(BUILD)/5_1_stitch.odb
+cts:    $(BUILD)/5_3_hold.odb
+route:  $(BUILD)/5_4_route.odb
+finish: $(BUILD)/6_final.odb
+gds:    $(BUILD)/6_final.gds
+
+BACKEND := flow/config.tcl flow/config_backend.tcl flow/corners.tcl
+
+INPUTS_stitch := $(BUILD)/5_place.odb $(BACKEND) flow/stitch.tcl constraints/tsa_func.sdc
+INPUTS_cts    := $(BUILD)/5_1_stitch.odb $(BACKEND) flow/cts.tcl constraints/tsa_func.sdc
+INPUTS_hold   := $(BUILD)/5_2_cts.odb $(BACKEND) flow/hold.tcl constraints/tsa_shift.sdc
+INPUTS_route  := $(BUILD)/5_3_hold.odb $(BACKEND) flow/route.tcl constraints/tsa_func.sdc
+INPUTS_finish := $(BUILD)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc
+INPUTS_gds    := $(BUILD)/6_final.odb flow/gds.py
+
+$(BUILD)/5_1_stitch.odb: $(BUILD)/stitch.digest
+	$(call stage,5_1_stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD)/5_2_cts.odb: $(BUILD)/cts.digest
+	$(call stage,5_2_cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/reports/cts.rpt
+
+$(BUILD)/5_3_hold.odb: $(BUILD)/hold.digest
+	$(call stage,5_3_hold,$(OPENROAD) flow/hold.tcl)
+	@cat $(BUILD)/reports/hold.rpt
+
+$(BUILD)/5_4_route.odb: $(BUILD)/route.digest
+	$(call stage,5_4_route,$(OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/reports/route.rpt
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.digest
+	$(call stage,6_finish,$(OPENROAD) flow/finish.tcl)
+	@cat $(BUILD)/reports/final.rpt
+
+# The stream reads the DEF with the LEF and GDS files that finish.tcl lists
+# beside it, by absolute path.
+$(BUILD)/6_final.gds: $(BUILD)/gds.digest
+	$(call stage,6_gds,klayout -zz -r flow/gds.py -rd manifest=$(BUILD)/6_final.stream.json)
+
+picture: $(BUILD)/6_final.gds
+	$(call stage,6_picture,klayout -zz -r flow/picture.py -rd manifest=$(BUILD)/6_final.stream.json -rd image=runs/layout.png)
 
 # ============================================================================
 # Flow checks
@@ -104,6 +152,43 @@ ci-flow: check-flow check-floorplan
 .PHONY: test
 test:
 	bash tests/run_tests.sh
+
+.PHONY: check-scan check-xprop
+
+CHECKS  := build/checks
+SCAN_DB ?= $(BUILD)/5_1_stitch.odb
+
+# Every chain of the stitched database must shift a pattern unaltered, after
+# exactly its traced length. A copy with one chain link cut must fail the
+# trace, and one with a flop's scan enable tied low must fail the shift.
+check-scan: $(SCAN_DB)
+	bash tests/check_scan.sh $(SCAN_DB)
+	@mkdir -p $(CHECKS)
+	@echo "== check_scan broken link (must fail)"
+	@if bash tests/check_scan.sh $(SCAN_DB) tests/cases/scan_broken_link.tcl \
+	        > $(CHECKS)/check_scan_link.log 2>&1; then \
+	    echo "tests/check_scan.sh passed a broken chain"; exit 1; \
+	fi
+	@grep "^FAIL  trace: chain [0-9] breaks after" $(CHECKS)/check_scan_link.log || { tail $(CHECKS)/check_scan_link.log; exit 1; }
+	@echo "== check_scan tied scan enable (must fail)"
+	@if bash tests/check_scan.sh $(SCAN_DB) tests/cases/scan_enable_tied.tcl \
+	        > $(CHECKS)/check_scan_enable.log 2>&1; then \
+	    echo "tests/check_scan.sh passed a flop that does not shift"; exit 1; \
+	fi
+	@grep "^FAIL  scan shift: chain 8," $(CHECKS)/check_scan_enable.log || { tail $(CHECKS)/check_scan_enable.log; exit 1; }
+
+# No control output of the synthesized netlist or the RTL may be unknown
+# after any reset. A netlist whose output FIFO flops lost their reset must
+# fail on m_axis_tvalid.
+check-xprop: $(BUILD)/1_synth.v
+	bash tests/check_xprop.sh $(BUILD)/1_synth.v
+	@mkdir -p $(CHECKS)
+	@echo "== check_xprop unreset output FIFO (must fail)"
+	@if bash tests/check_xprop.sh $(BUILD)/1_synth.v tests/cases/xprop_unreset_valid.sed \
+	        > $(CHECKS)/check_xprop_case.log 2>&1; then \
+	    echo "tests/check_xprop.sh passed an output without reset"; exit 1; \
+	fi
+	@grep -m 1 "power-up, both  *m_axis_tvalid  *x" $(CHECKS)/check_xprop_case.log || { tail $(CHECKS)/check_xprop_case.log; exit 1; }
 
 # ============================================================================
 # Housekeeping

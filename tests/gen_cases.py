@@ -45,6 +45,7 @@ OP_DROPS      = 0x9
 OP_MEASURE    = 0xA
 OP_ALIGN      = 0xB
 OP_BOTH_RESET = 0xC
+OP_AWAIT      = 0xD
 OP_END        = 0xF
 
 READY_HIGH   = 0x0
@@ -67,9 +68,9 @@ DROP_COUNT = model.ADDRESS_DROP_COUNT
 HOP_COUNT  = model.ADDRESS_HOP_COUNT
 SCRATCH    = model.ADDRESS_SCRATCH
 
-SCRIPT_DEPTH = 32768
+SCRIPT_DEPTH = 65536
 RECORD_DEPTH = 1024
-SEGMENTS     = 16
+SEGMENTS     = 256
 
 
 def bin_frequency(k):
@@ -96,9 +97,12 @@ class Case:
         self.exact      = set()
         self.random     = random.Random(seed)
         self.phase      = 0.0
+        self.words      = 0
 
     def op(self, code, argument=0):
         self.script.append((code, argument & 0xFFFFFFFF))
+        if code in (OP_SAMPLE, OP_CONFIG):
+            self.words += 1
 
     # stream position
     @property
@@ -193,6 +197,7 @@ class Case:
         self.op(OP_DRAIN, cycles)
 
     def _boundary(self):
+        self.words    = 0
         self.segment += 1
         if self.segment >= SEGMENTS:
             raise ValueError(f"{self.name}: too many resets")
@@ -217,6 +222,9 @@ class Case:
         self.tsa.flush(core_reset=True)
         self._boundary()
 
+    def await_fine(self):
+        self.op(OP_AWAIT, len(self.tsa.fine_records) - 1)
+
     def measure(self, first, last):
         self.op(OP_MEASURE, (first << 16) | last)
 
@@ -236,8 +244,8 @@ class Case:
                 flags |= FLAG_MASKED
             if kind == 2 and index in self.exact:
                 flags |= FLAG_EXACT
-            lines.append(f"{self._segment_of(kind, index):x}{flags:x}{record:016x}")
-        lines.append(f"0{FLAG_END:x}{0:016x}")
+            lines.append(f"{self._segment_of(kind, index):02x}{flags:x}{record:016x}")
+        lines.append(f"00{FLAG_END:x}{0:016x}")
         return lines
 
     def check(self):
@@ -430,12 +438,13 @@ def case_config():
     # step covers the most register bits not yet covered is taken: bits set
     # in an exact tolerance (a bit stuck at 0 clears the flag) and bits clear
     # in a tolerance one less (a bit stuck at 1 sets it). The phase step is
-    # always even, so bit 0 of PHASE_TOL can never change a flag.
+    # always even, so bit 0 of PHASE_TOL can never change a flag. Between
+    # them, the exact frequency steps must set every FREQ_TOL bit up to 10.
     case.until_hop_end(freq, amplitude)
     boundary_from = len(case.frames)
     expected = []
     covered = {(FREQ_TOL, 0): 0, (FREQ_TOL, -1): 0, (PHASE_TOL, 0): 1, (PHASE_TOL, -1): 1}
-    plan  = [(FREQ_TOL, scale, slack) for scale in (0.05, 0.5, 5.0, 60.0) for slack in (0, -1)]
+    plan  = [(FREQ_TOL, scale, slack) for scale in (0.05, 0.5, 2.0, 5.0, 20.0, 60.0) for slack in (0, -1)]
     plan += [(PHASE_TOL, scale, slack) for scale in (0.01, 0.1, 0.4, 0.5) for slack in (0, -1)]
     for address, scale, slack in plan:
         other = PHASE_TOL if address == FREQ_TOL else FREQ_TOL
@@ -491,6 +500,8 @@ def case_config():
         raise AssertionError(f"config: FREQ_TOL 0 did not clear settled {flags}")
     if settled_flags(case)[boundary_from:boundary_from + len(expected)] != expected:
         raise AssertionError(f"config: boundary flags {settled_flags(case)[boundary_from:]}")
+    if covered[(FREQ_TOL, 0)] & 0x7FF != 0x7FF:
+        raise AssertionError(f"config: exact FREQ_TOL steps set only {covered[(FREQ_TOL, 0)]:#x}")
     if not all(settled_flags(case)[wide_from:wide_from + 4]):
         raise AssertionError("config: widest tolerances did not settle every frame")
     if max(abs(frame["freq_step"]) for frame in case.frames[wide_from:wide_from + 4]) < 0x8000:
@@ -585,6 +596,19 @@ def case_core_reset():
         case.tone(freq, amplitude, FRAME + HOP)
     case.read(HOP_COUNT)
     case.tone(freq, amplitude, 2 * HOP)
+
+    # The read pointer survives a core reset and is cleared only by the
+    # flush that follows. Reads fill every FIFO entry, and the pointer is
+    # left a few words past a multiple of 32, so that a word taken again
+    # before the flush would be a read and give a second reply.
+    case.tone(freq, amplitude, (4 - 16 - case.words) % 32)
+    for address in (ID, FREQ_TOL, PHASE_TOL, SCRATCH) * 4:
+        case.read(address)
+    case.idle(400)
+    case.core_reset(4)
+    case.tone(freq, amplitude, 3)
+    case.read(HOP_COUNT)
+    case.tone(freq, amplitude, FRAME + HOP)
     return case
 
 
@@ -621,6 +645,18 @@ def case_ddc_reset():
     case.tone(-120.6 / 256, amplitude, FRAME + 3 * HOP)
     case.read(PHASE_TOL)
     case.tone(-120.6 / 256, amplitude, HOP)
+
+    # Flush swept in steps of two clk_ddc cycles from the last sample of a
+    # frame to past its fine record. The frame after each flush is awaited,
+    # so it must arrive and match the model.
+    case.await_fine()
+    for delay in range(8, 416, 2):
+        case.tone(case.random.uniform(-0.45, 0.45), amplitude, HOP)
+        case.idle(delay)
+        case.ddc_reset(3)
+        case.phase = case.random.random()
+        case.tone(case.random.uniform(-0.45, 0.45), amplitude, FRAME)
+        case.await_fine()
 
     for first in (first_after, case.boundaries[-1][0]):
         if case.frames[first]["reference"] != 0:

@@ -57,6 +57,12 @@ step function  signoff run signoff/tsa.toml --only lock,design,bench,coverage,mu
 
 step flow  make ci-flow
 
+# ----------------------------------------------------------------------------
+# Four-state simulation after each reset
+# ----------------------------------------------------------------------------
+
+step xprop  make check-xprop
+
 echo
 if ((failed)); then
     echo "failed: ${failures[*]}"

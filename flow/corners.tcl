@@ -1,0 +1,39 @@
+# ============================================================================
+# corners.tcl : slow and fast corners for the back-end stages
+# ============================================================================
+
+define_corners slow fast
+read_liberty -corner slow $cell_slow_lib
+read_liberty -corner slow $sram_slow_lib
+read_liberty -corner fast $cell_fast_lib
+read_liberty -corner fast $sram_fast_lib
+
+# A constraint that names nothing stops the stage, as in placement. Read
+# after the tree, the port budgets take their reference register from it.
+proc read_constraints {mode} {
+    utl::teeStringBegin
+    read_sdc constraints/tsa_$mode.sdc
+    set messages [utl::teeStringEnd]
+    if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
+        error "constraints/tsa_$mode.sdc: $line"
+    }
+}
+
+proc setup_rc {} {
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
+        -clock $::min_signal_layer-$::max_signal_layer
+    foreach cell $::dont_use { set_dont_use [get_lib_cells $cell] }
+}
+
+# Setup slack at the slow corner and hold slack at the fast one, with the
+# other corner's figure beside each.
+proc slack {corner side} {
+    return [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]
+}
+
+proc summary {label} {
+    puts [format "%-10s setup slow %7.3f fast %7.3f   hold slow %7.3f fast %7.3f   tns slow %9.3f" \
+        $label [slack slow max] [slack fast max] [slack slow min] [slack fast min] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]]
+}

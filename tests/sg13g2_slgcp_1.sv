@@ -1,0 +1,24 @@
+// ============================================================================
+// sg13g2_slgcp_1.sv : clock gate model for the scan simulation
+// ============================================================================
+
+// Yosys builds no model of this cell from the Liberty file, which describes
+// it by a state table.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
