@@ -10,14 +10,14 @@ module tsa_tb;
   // Constants
   // ==========================================================================
 
-  localparam int SCRIPT_DEPTH = 32768;
+  localparam int SCRIPT_DEPTH = 65536;
   localparam int RECORD_DEPTH = 1024;
-  localparam int SEGMENTS     = 16;
+  localparam int SEGMENTS     = 256;
   localparam int ERROR_LIMIT  = 12;
 
   localparam int STALL_LIMIT  = 20000;    // core cycles with no transfer on either stream
   localparam int SETTLE_LIMIT = 4000;     // core cycles after the script for the last records
-  localparam int FLUSH_GRACE  = 32;       // core cycles in which the output FIFO drains after a flush
+  localparam int FLUSH_GRACE  = 16;       // ready cycles after rst_ddc_n falls that older records may take
   localparam int HOP_CYCLES   = 256;
 
   localparam realtime DDC_HALF = 6.25;
@@ -40,6 +40,7 @@ module tsa_tb;
   localparam logic [3:0] OP_MEASURE    = 4'hA;
   localparam logic [3:0] OP_ALIGN      = 4'hB;
   localparam logic [3:0] OP_BOTH_RESET = 4'hC;
+  localparam logic [3:0] OP_AWAIT      = 4'hD;
   localparam logic [3:0] OP_END        = 4'hF;
 
   // m_axis_tready modes
@@ -129,9 +130,9 @@ module tsa_tb;
   string       case_path = "";
 
   logic [35:0] script          [SCRIPT_DEPTH];
-  logic [71:0] peak_expected   [RECORD_DEPTH];
-  logic [71:0] fine_expected   [RECORD_DEPTH];
-  logic [71:0] reply_expected  [RECORD_DEPTH];
+  logic [75:0] peak_expected   [RECORD_DEPTH];
+  logic [75:0] fine_expected   [RECORD_DEPTH];
+  logic [75:0] reply_expected  [RECORD_DEPTH];
   byte         record_state    [3][RECORD_DEPTH];
   int          peak_arrival    [RECORD_DEPTH];
 
@@ -152,9 +153,8 @@ module tsa_tb;
   bit          drops_allowed   = 1'b0;
 
   // flush of rst_ddc_n alone
-  bit          flush_watch     = 1'b0;
   bit          grace_armed     = 1'b0;
-  int          grace_deadline  = 0;
+  int          grace_left      = 0;
   int          grace_segment   = 0;
 
   // m_axis_tready control
@@ -201,7 +201,7 @@ module tsa_tb;
     return x;
   endfunction
 
-  function automatic logic [71:0] expected_entry(int kind, int index);
+  function automatic logic [75:0] expected_entry(int kind, int index);
     case (kind)
       PEAK:    return peak_expected[index];
       FINE:    return fine_expected[index];
@@ -210,8 +210,8 @@ module tsa_tb;
   endfunction
 
   function automatic int entry_segment(int kind, int index);
-    logic [71:0] entry = expected_entry(kind, index);
-    return int'(entry[71:68]);
+    logic [75:0] entry = expected_entry(kind, index);
+    return int'(entry[75:68]);
   endfunction
 
   function automatic string kind_name(int kind);
@@ -271,7 +271,7 @@ module tsa_tb;
   // ==========================================================================
 
   task automatic load_case();
-    logic [71:0] entry;
+    logic [75:0] entry;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR no +test=NAME given");
@@ -282,9 +282,9 @@ module tsa_tb;
 
     for (int i = 0; i < SCRIPT_DEPTH; i++) script[i] = {OP_END, 32'd0};
     for (int i = 0; i < RECORD_DEPTH; i++) begin
-      peak_expected[i]  = 72'd0;
-      fine_expected[i]  = 72'd0;
-      reply_expected[i] = 72'd0;
+      peak_expected[i]  = 76'd0;
+      fine_expected[i]  = 76'd0;
+      reply_expected[i] = 76'd0;
       peak_expected[i][FLAG_END]  = 1'b1;
       fine_expected[i][FLAG_END]  = 1'b1;
       reply_expected[i][FLAG_END] = 1'b1;
@@ -329,13 +329,13 @@ module tsa_tb;
   // A peak or fine record may follow a gap in its kind only where hops were
   // dropped (when the case allows it) or where a reset discarded frames.
   task automatic check_hop_record(int kind, logic [63:0] record);
-    logic [71:0] entry;
+    logic [75:0] entry;
     int          found = -1;
     int          entry_seg;
 
     for (int i = next_index[kind]; i < expected_count[kind]; i++) begin
       entry     = expected_entry(kind, i);
-      entry_seg = int'(entry[71:68]);
+      entry_seg = int'(entry[75:68]);
       if (entry_seg > segment) break;
       if (entry_seg >= oldest_segment && entry[59:48] == record[59:48]) begin
         found = i;
@@ -375,7 +375,7 @@ module tsa_tb;
   endtask
 
   task automatic check_reply(logic [63:0] record);
-    logic [71:0] entry;
+    logic [75:0] entry;
     logic [63:0] mask;
     int          index = next_index[REPLY];
 
@@ -391,7 +391,7 @@ module tsa_tb;
 
     if (entry[FLAG_MASKED]) begin
       drop_read_data[drop_reads]  = int'(record[15:0]);
-      drop_read_seg[drop_reads]   = int'(entry[71:68]);
+      drop_read_seg[drop_reads]   = int'(entry[75:68]);
       drop_read_exact[drop_reads] = entry[FLAG_EXACT];
       drop_reads++;
     end
@@ -436,10 +436,15 @@ module tsa_tb;
       @(negedge clk_core);
       core_cycle++;
 
-      // flush grace ends
-      if (grace_armed && core_cycle >= grace_deadline) begin
-        if (grace_segment > oldest_segment) oldest_segment = grace_segment;
-        grace_armed = 1'b0;
+      // The flush takes effect once its request has crossed, a few cycles
+      // after rst_ddc_n falls. Only records already in the output FIFO by
+      // then may follow, and they leave while m_axis_tready is high.
+      if (grace_armed && m_axis_tready) begin
+        grace_left--;
+        if (grace_left == 0) begin
+          if (grace_segment > oldest_segment) oldest_segment = grace_segment;
+          grace_armed = 1'b0;
+        end
       end
 
       // m_axis_tready for the coming edge
@@ -529,13 +534,6 @@ module tsa_tb;
         fail("s_axis_tready high while rst_core_n is asserted");
       if (reset_seen && both_free_ddc >= 1 && both_free_ddc <= 2 && s_axis_tready === 1'b1)
         fail("s_axis_tready high in the first cycles after a reset is released");
-
-      if (flush_watch && rst_ddc_n && rst_core_n && s_axis_tready === 1'b1) begin
-        flush_watch    = 1'b0;
-        grace_deadline = core_cycle + FLUSH_GRACE;
-        grace_segment  = segment;
-        grace_armed    = 1'b1;
-      end
     end
   end
 
@@ -600,9 +598,11 @@ module tsa_tb;
     rst_ddc_n = 1'b0;
     segment++;
     segment_core[segment] = 1'b0;
+    grace_segment = segment;
+    grace_left    = FLUSH_GRACE;
+    grace_armed   = 1'b1;
     repeat (cycles) @(negedge clk_ddc);
-    rst_ddc_n   = 1'b1;
-    flush_watch = 1'b1;
+    rst_ddc_n = 1'b1;
   endtask
 
   // Both resets together, one released a few clk_ddc cycles after the other
@@ -621,9 +621,8 @@ module tsa_tb;
     if (argument[8]) rst_ddc_n  = 1'b1;
     else             rst_core_n = 1'b1;
     repeat (argument[7:0]) @(negedge clk_ddc);
-    rst_core_n  = 1'b1;
-    rst_ddc_n   = 1'b1;
-    flush_watch = 1'b1;
+    rst_core_n = 1'b1;
+    rst_ddc_n  = 1'b1;
   endtask
 
   task automatic set_ready(logic [31:0] argument);
@@ -647,6 +646,7 @@ module tsa_tb;
     logic [3:0]  op;
     logic [31:0] argument;
     int          peaks_seen;
+    int          wait_start;
 
     for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
       op       = script[pc][35:32];
@@ -702,6 +702,19 @@ module tsa_tb;
           @(negedge clk_ddc);
         end
 
+        // A frame awaited here must deliver both records, so a flush that
+        // follows cannot excuse their absence. Peak and fine lists run in
+        // step, so one index names both.
+        OP_AWAIT: begin
+          s_axis_tvalid = 1'b0;
+          wait_start = core_cycle;
+          while (next_index[FINE] <= int'(argument) &&
+                 core_cycle - wait_start < SETTLE_LIMIT) @(negedge clk_core);
+          if (record_state[PEAK][argument] != RECEIVED || record_state[FINE][argument] != RECEIVED)
+            fail($sformatf("records of frame %0d not received when awaited", argument));
+          @(negedge clk_ddc);
+        end
+
         default: fail($sformatf("unknown script operation %h at line %0d", op, pc));
       endcase
     end
@@ -720,7 +733,7 @@ module tsa_tb;
   endfunction
 
   task automatic final_checks();
-    logic [71:0] entry;
+    logic [75:0] entry;
     int          total;
     int          dropped = 0;
     int          missing = 0;
@@ -734,7 +747,7 @@ module tsa_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int i = next_index[kind]; i < expected_count[kind]; i++) begin
         entry = expected_entry(kind, i);
-        if (int'(entry[71:68]) < segment && kind != REPLY) begin
+        if (int'(entry[75:68]) < segment && kind != REPLY) begin
           record_state[kind][i] = FLUSHED;
         end else begin
           missing++;
@@ -799,8 +812,7 @@ module tsa_tb;
     reset_seen = 1'b1;
     rst_core_n = 1'b1;
     repeat (4) @(negedge clk_ddc);
-    rst_ddc_n   = 1'b1;
-    flush_watch = 1'b1;
+    rst_ddc_n = 1'b1;
 
     run_script();
 

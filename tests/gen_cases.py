@@ -598,9 +598,10 @@ def case_core_reset():
     case.tone(freq, amplitude, 2 * HOP)
 
     # The read pointer survives a core reset and is cleared only by the
-    # flush that follows. Reads fill every FIFO entry, and the pointer is
-    # left a few words past a multiple of 32, so that a word taken again
-    # before the flush would be a read and give a second reply.
+    # flush that follows. Reads fill every FIFO entry and are answered
+    # before the reset, and the pointer is left a few words past a multiple
+    # of 32. A word taken again before the flush would then give a second
+    # reply. The reset is short, so the pointer cannot walk round to zero.
     case.tone(freq, amplitude, (4 - 16 - case.words) % 32)
     for address in (ID, FREQ_TOL, PHASE_TOL, SCRATCH) * 4:
         case.read(address)
