@@ -41,8 +41,11 @@ the block on TopMetal2 only.
 
 VDD and VSS are the block's TopMetal1 stripes, which run south to north at
 about 75 um pitch. The chip is expected to join them with TopMetal2 straps
-running west to east across the block at a pitch of 150 um or less, VDD and
-VSS alternating, with a via array at every crossing. The block's static IR
+running west to east across the block every 150 um or closer, VDD and VSS
+alternating, so that each rail has a strap every 300 um, with a via array at
+every crossing. The analysis places the VDD straps at y = 90, 390, 690 and
+990 um and the VSS straps at y = 240, 540, 840 and 1140 um from the die's
+south edge. The block's static IR
 drop analysis feeds the grid at these crossings only, so a coarser strap pitch
 raises the drop. The block's share of the chip's drop budget is 3% of the
 supply on each rail.

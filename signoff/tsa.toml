@@ -104,3 +104,25 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["rst_core_n", "rst_ddc_n"]
 reason = "test_mode bypasses the reset synchronizers, so the pins drive the clears directly"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The chip's TopMetal2 straps run west to east every 150 um across the block,
+# VDD and VSS alternating, so each rail is fed where its straps cross its
+# TopMetal1 stripes (doc/integration.rst, section 2.2).
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["TopMetal1", 66.76, 90.0], ["TopMetal1", 142.36, 90.0], ["TopMetal1", 217.96, 90.0], ["TopMetal1", 293.56, 90.0], ["TopMetal1", 369.16, 90.0], ["TopMetal1", 444.76, 90.0], ["TopMetal1", 520.36, 90.0], ["TopMetal1", 595.96, 90.0], ["TopMetal1", 671.56, 90.0], ["TopMetal1", 747.16, 90.0], ["TopMetal1", 822.76, 90.0], ["TopMetal1", 898.36, 90.0], ["TopMetal1", 973.96, 90.0], ["TopMetal1", 1049.56, 90.0], ["TopMetal1", 1125.16, 90.0], ["TopMetal1", 1200.76, 90.0], ["TopMetal1", 1276.36, 90.0], ["TopMetal1", 1351.96, 90.0], ["TopMetal1", 1427.56, 90.0], ["TopMetal1", 1503.16, 90.0], ["TopMetal1", 1578.76, 90.0], ["TopMetal1", 1654.36, 90.0], ["TopMetal1", 1729.96, 90.0],
+    ["TopMetal1", 66.76, 390.0], ["TopMetal1", 142.36, 390.0], ["TopMetal1", 217.96, 390.0], ["TopMetal1", 293.56, 390.0], ["TopMetal1", 369.16, 390.0], ["TopMetal1", 444.76, 390.0], ["TopMetal1", 520.36, 390.0], ["TopMetal1", 595.96, 390.0], ["TopMetal1", 671.56, 390.0], ["TopMetal1", 747.16, 390.0], ["TopMetal1", 822.76, 390.0], ["TopMetal1", 898.36, 390.0], ["TopMetal1", 973.96, 390.0], ["TopMetal1", 1049.56, 390.0], ["TopMetal1", 1125.16, 390.0], ["TopMetal1", 1200.76, 390.0], ["TopMetal1", 1276.36, 390.0], ["TopMetal1", 1351.96, 390.0], ["TopMetal1", 1427.56, 390.0], ["TopMetal1", 1503.16, 390.0], ["TopMetal1", 1578.76, 390.0], ["TopMetal1", 1654.36, 390.0], ["TopMetal1", 1729.96, 390.0],
+    ["TopMetal1", 66.76, 690.0], ["TopMetal1", 142.36, 690.0], ["TopMetal1", 217.96, 690.0], ["TopMetal1", 293.56, 690.0], ["TopMetal1", 369.16, 690.0], ["TopMetal1", 444.76, 690.0], ["TopMetal1", 520.36, 690.0], ["TopMetal1", 595.96, 690.0], ["TopMetal1", 671.56, 690.0], ["TopMetal1", 747.16, 690.0], ["TopMetal1", 822.76, 690.0], ["TopMetal1", 898.36, 690.0], ["TopMetal1", 973.96, 690.0], ["TopMetal1", 1049.56, 690.0], ["TopMetal1", 1125.16, 690.0], ["TopMetal1", 1200.76, 690.0], ["TopMetal1", 1276.36, 690.0], ["TopMetal1", 1351.96, 690.0], ["TopMetal1", 1427.56, 690.0], ["TopMetal1", 1503.16, 690.0], ["TopMetal1", 1578.76, 690.0], ["TopMetal1", 1654.36, 690.0], ["TopMetal1", 1729.96, 690.0],
+    ["TopMetal1", 66.76, 990.0], ["TopMetal1", 142.36, 990.0], ["TopMetal1", 217.96, 990.0], ["TopMetal1", 293.56, 990.0], ["TopMetal1", 369.16, 990.0], ["TopMetal1", 444.76, 990.0], ["TopMetal1", 520.36, 990.0], ["TopMetal1", 595.96, 990.0], ["TopMetal1", 671.56, 990.0], ["TopMetal1", 747.16, 990.0], ["TopMetal1", 822.76, 990.0], ["TopMetal1", 898.36, 990.0], ["TopMetal1", 973.96, 990.0], ["TopMetal1", 1049.56, 990.0], ["TopMetal1", 1125.16, 990.0], ["TopMetal1", 1200.76, 990.0], ["TopMetal1", 1276.36, 990.0], ["TopMetal1", 1351.96, 990.0], ["TopMetal1", 1427.56, 990.0], ["TopMetal1", 1503.16, 990.0], ["TopMetal1", 1578.76, 990.0], ["TopMetal1", 1654.36, 990.0], ["TopMetal1", 1729.96, 990.0],
+]
+sources.VSS = [
+    ["TopMetal1", 28.96, 240.0], ["TopMetal1", 104.56, 240.0], ["TopMetal1", 180.16, 240.0], ["TopMetal1", 255.76, 240.0], ["TopMetal1", 331.36, 240.0], ["TopMetal1", 406.96, 240.0], ["TopMetal1", 482.56, 240.0], ["TopMetal1", 558.16, 240.0], ["TopMetal1", 633.76, 240.0], ["TopMetal1", 709.36, 240.0], ["TopMetal1", 784.96, 240.0], ["TopMetal1", 860.56, 240.0], ["TopMetal1", 936.16, 240.0], ["TopMetal1", 1011.76, 240.0], ["TopMetal1", 1087.36, 240.0], ["TopMetal1", 1162.96, 240.0], ["TopMetal1", 1238.56, 240.0], ["TopMetal1", 1314.16, 240.0], ["TopMetal1", 1389.76, 240.0], ["TopMetal1", 1465.36, 240.0], ["TopMetal1", 1540.96, 240.0], ["TopMetal1", 1616.56, 240.0], ["TopMetal1", 1692.16, 240.0], ["TopMetal1", 1767.76, 240.0],
+    ["TopMetal1", 28.96, 540.0], ["TopMetal1", 104.56, 540.0], ["TopMetal1", 180.16, 540.0], ["TopMetal1", 255.76, 540.0], ["TopMetal1", 331.36, 540.0], ["TopMetal1", 406.96, 540.0], ["TopMetal1", 482.56, 540.0], ["TopMetal1", 558.16, 540.0], ["TopMetal1", 633.76, 540.0], ["TopMetal1", 709.36, 540.0], ["TopMetal1", 784.96, 540.0], ["TopMetal1", 860.56, 540.0], ["TopMetal1", 936.16, 540.0], ["TopMetal1", 1011.76, 540.0], ["TopMetal1", 1087.36, 540.0], ["TopMetal1", 1162.96, 540.0], ["TopMetal1", 1238.56, 540.0], ["TopMetal1", 1314.16, 540.0], ["TopMetal1", 1389.76, 540.0], ["TopMetal1", 1465.36, 540.0], ["TopMetal1", 1540.96, 540.0], ["TopMetal1", 1616.56, 540.0], ["TopMetal1", 1692.16, 540.0], ["TopMetal1", 1767.76, 540.0],
+    ["TopMetal1", 28.96, 840.0], ["TopMetal1", 104.56, 840.0], ["TopMetal1", 180.16, 840.0], ["TopMetal1", 255.76, 840.0], ["TopMetal1", 331.36, 840.0], ["TopMetal1", 406.96, 840.0], ["TopMetal1", 482.56, 840.0], ["TopMetal1", 558.16, 840.0], ["TopMetal1", 633.76, 840.0], ["TopMetal1", 709.36, 840.0], ["TopMetal1", 784.96, 840.0], ["TopMetal1", 860.56, 840.0], ["TopMetal1", 936.16, 840.0], ["TopMetal1", 1011.76, 840.0], ["TopMetal1", 1087.36, 840.0], ["TopMetal1", 1162.96, 840.0], ["TopMetal1", 1238.56, 840.0], ["TopMetal1", 1314.16, 840.0], ["TopMetal1", 1389.76, 840.0], ["TopMetal1", 1465.36, 840.0], ["TopMetal1", 1540.96, 840.0], ["TopMetal1", 1616.56, 840.0], ["TopMetal1", 1692.16, 840.0], ["TopMetal1", 1767.76, 840.0],
+    ["TopMetal1", 28.96, 1140.0], ["TopMetal1", 104.56, 1140.0], ["TopMetal1", 180.16, 1140.0], ["TopMetal1", 255.76, 1140.0], ["TopMetal1", 331.36, 1140.0], ["TopMetal1", 406.96, 1140.0], ["TopMetal1", 482.56, 1140.0], ["TopMetal1", 558.16, 1140.0], ["TopMetal1", 633.76, 1140.0], ["TopMetal1", 709.36, 1140.0], ["TopMetal1", 784.96, 1140.0], ["TopMetal1", 860.56, 1140.0], ["TopMetal1", 936.16, 1140.0], ["TopMetal1", 1011.76, 1140.0], ["TopMetal1", 1087.36, 1140.0], ["TopMetal1", 1162.96, 1140.0], ["TopMetal1", 1238.56, 1140.0], ["TopMetal1", 1314.16, 1140.0], ["TopMetal1", 1389.76, 1140.0], ["TopMetal1", 1465.36, 1140.0], ["TopMetal1", 1540.96, 1140.0], ["TopMetal1", 1616.56, 1140.0], ["TopMetal1", 1692.16, 1140.0], ["TopMetal1", 1767.76, 1140.0],
+]
