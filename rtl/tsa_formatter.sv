@@ -24,8 +24,10 @@ module tsa_formatter (
 
   localparam int ENTRIES = 8;
 
-  // Entry 0 is the head and drives m_axis directly
-  logic [63:0]        entry [ENTRIES];
+  // Entry 0 is the head and drives m_axis directly. The entries are a packed
+  // array, so that synthesis keeps them as registers under their own names
+  // instead of merging them into wide memory words.
+  logic [ENTRIES-1:0][63:0] entry;
   logic [ENTRIES-1:0] occupied;
 
   // Hops whose peak record has been decided and whose fine record is due

@@ -9,10 +9,14 @@ design = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 
+# A finished run can be judged from a copy: -D run=FOLDER.
+[vars]
+run = "build/tsa"
+
 [files]
-synth = "build/tsa/1_synth.v"
-odb   = "build/tsa/6_final.odb"
-gds   = "build/tsa/6_final.gds"
+synth = "$run/1_synth.v"
+odb   = "$run/6_final.odb"
+gds   = "$run/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -20,7 +24,7 @@ gds   = "build/tsa/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/tsa_func.sdc"]
+sdc  = ["constraints/tsa_func.sdc", "constraints/tsa_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -56,6 +60,20 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# In functional mode the scan ports carry no data and get a quarter of their
+# chain's clock period.
+[[timing.port]]
+name      = "scan_*[8]"
+modes     = ["func"]
+input_ns  = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
 
 # ----------------------------------------------------------------------------
 # Macros
