@@ -189,7 +189,7 @@ as in 2.6. Then
     D = 2 * (2 * P0 - Pm - Pp)
 
 Because P0 is the maximum, ``|N| <= D / 2``. When D is zero (a flat or zero
-spectrum) the offset is 0 and the record's flat flag is set. Otherwise
+spectrum) the offset is 0 and the record's flat flag is set. Otherwise::
 
     q      = floor(|N| * 256 / D)          (0 to 128)
     offset = -q if N < 0, else q
@@ -408,7 +408,7 @@ State                          ``rst_core_n`` alone           ``rst_ddc_n`` alon
 =============================  =============================  =============================
 sample FIFO                    flushed                        flushed
 frames in flight               discarded                      discarded, records suppressed
-registers (FREQ_TOL and so on)  reset values                   kept
+registers (FREQ_TOL etc.)      reset values                   kept
 DROP_COUNT                     0                              kept
 hop number                     restarts at 0                  continues
 output FIFO                    emptied                        kept, drains normally

@@ -47,7 +47,7 @@ set sram_clock_level   4
 # ----------------------------------------------------------------------------
 
 set setup_margin       0.0
-set hold_margin        0.06
+set hold_margin        0.10
 set hold_buffer_pct    20
 
 # ----------------------------------------------------------------------------
@@ -58,6 +58,7 @@ set route_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell       sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     10
+set antenna_rounds     4
 set route_iterations   64
 
 # ----------------------------------------------------------------------------

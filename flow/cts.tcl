@@ -93,7 +93,7 @@ foreach sram $srams {
     for {set level 0} {$level < $sram_clock_level} {incr level} { set net [tree_parent $net] }
 
     set name [string map {/ _ . _ [ {} ] {}} [plain [$sram getName]]]
-    set buffer [odb::dbInst_create $block $tap_master clock_tap_$name]
+    set buffer [odb::dbInst_create $block $tap_master clock_tap_buffer_$name]
     set driver [lindex [lmap iterm [$net getITerms] {
         expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
     }] 0]

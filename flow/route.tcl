@@ -75,7 +75,7 @@ detailed_route \
 
 # Diodes added after detailed routing need their nets routed again.
 set rounds 0
-while {[check_antennas -report_file $run_dir/reports/antenna_route.rpt] && $rounds < 2} {
+while {[check_antennas -report_file $run_dir/reports/antenna_route.rpt] && $rounds < $antenna_rounds} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1

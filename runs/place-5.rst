@@ -50,18 +50,18 @@ The table compares place-4 (width 12, one tie a load) with this run (width
 11, shared ties). Timing is at slow_1p08V_125C with ideal clocks, 5% derates
 and estimated parasitics.
 
-=============================  ==============  ==============
-Figure                         place-4         place-5
-=============================  ==============  ==============
-Logic cells after synthesis    48,211          44,660
-Cell area after scan (um²)     1,058,476       927,601
-Die (um)                       1910.8 x 1273.9 1808.7 x 1205.8
-Utilization, plan's measure    51.85%          51.73%
-WNS (ns)                       +0.067          -0.003
-TNS (ns)                       0.000           -0.003
-Running-maximum compare (ns)   +2.511          +2.518
-Placed cells                   62,140          48,949
-=============================  ==============  ==============
+=============================  ================  ================
+Figure                         place-4           place-5
+=============================  ================  ================
+Logic cells after synthesis    48,211            44,660
+Cell area after scan (um²)     1,058,476         927,601
+Die (um)                       1910.8 x 1273.9   1808.7 x 1205.8
+Utilization, plan's measure    51.85%            51.73%
+WNS (ns)                       +0.067            -0.003
+TNS (ns)                       0.000             -0.003
+Running-maximum compare (ns)   +2.511            +2.518
+Placed cells                   62,140            48,949
+=============================  ================  ================
 
 The worst path is the first stage of the demodulation multiplier in u_fine
 (``u_fine/u_nco/cosine[10]`` to ``u_fine/u_demod/real_high[22]``, 6.69 ns of

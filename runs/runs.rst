@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   runs.rst : placement runs of the base revision
+   runs.rst : flow runs of the base revision
    ==========================================================================
 
-==========================
-Waikato-TSA Placement Runs
-==========================
+================
+Waikato-TSA Runs
+================
 
 Each run below went from the RTL through synthesis, scan replacement,
 floorplan, power grid and placement with ``make place``. Timing is at
@@ -15,17 +15,32 @@ tree exists yet. Area is the placed standard-cell area without the SRAMs.
 The RTL was still being completed during these runs, so the first three
 differ a little in their netlists.
 
+The back-end runs (``cts-1`` on) go on from a placed database through scan
+stitching, the clock trees, routing and fill. Their setup is at the slow
+corner and hold at the fast corner (fast_1p32V_m40C), with propagated
+clocks. A routed run gives its figures from extracted parasitics, an
+unrouted one from the placement estimate. The back-end runs start from the
+netlist with shared tie cells and a transform width of 11 bits, except
+``cts-1``, which used a copy of the place-4 database.
+
 The table gives one row for each run that decided something.
 
-=======  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
-Run      Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow    DRC      Area (um²)      Note
-=======  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
-place-1  placement   -6.898    -3188.099  +0.058     not routed  not run  not recorded    repair_design alone, slow fanout trees
-place-2  placement   -0.246    -1.091     -0.156     not routed  not run  not recorded    setup repair leaves a chain of 28 buffers
-place-3  placement   -0.009    -0.011     -0.005     not routed  not run  not recorded    chains removed, SRAMs placed by odb
-place-4  placement   +0.067    0.000      -0.282     not routed  not run  1,086,572       timing-driven global placement, adopted
-place-5  placement   -0.003    -0.003     -0.466     not routed  not run  952,043         width 11, shared ties, adopted
-=======  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
+=========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
+Run        Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow    DRC      Area (um²)      Note
+=========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
+place-1    placement   -6.898    -3188.099  +0.058     not routed  not run  not recorded    repair_design alone, slow fanout trees
+place-2    placement   -0.246    -1.091     -0.156     not routed  not run  not recorded    setup repair leaves a chain of 28 buffers
+place-3    placement   -0.009    -0.011     -0.005     not routed  not run  not recorded    chains removed, SRAMs placed by odb
+place-4    placement   +0.067    0.000      -0.282     not routed  not run  1,086,572       timing-driven global placement, adopted
+cts-1      tree        -0.062    --         -0.111     not routed  not run  not recorded    trial trees, buffer distance 200 um adopted
+place-5    placement   -0.003    -0.003     -0.466     not routed  not run  952,043         width 11, shared ties, adopted
+route-1    tree        -0.024    -0.032     +0.054     not routed  not run  1,040,905       scan_en on one net, stopped at global route
+route-2    GDS         +0.040    0.000      +0.009     0           0        1,056,150       first GDS, one antenna net left
+signoff-1  sign-off    -0.287    -0.362     -0.055     0           running  1,056,150       route-2 judged by signoff run, extracted
+=========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
-The records ``place-1.rst`` to ``place-5.rst`` beside this file give each run's
-cause, fix and figures.
+The records ``place-1.rst`` to ``place-5.rst``, ``cts-1.rst`` and
+``route-1.rst`` onwards beside this file give each run's cause, fix and
+figures. ``signoff-1.rst`` gives the sign-off command's figures for route-2,
+which are worse than the flow's own: its parasitics are extracted afresh, and
+its first attempt also uncovered nets whose names clashed with cells.
