@@ -25,6 +25,7 @@ module tsa_fine
 
   logic                start;
   logic signed [16:0]  frequency;
+  logic [15:0]         start_phase;
   logic [HOP_BITS-1:0] hop;
   logic [15:0]         freq_tol;
   logic [15:0]         phase_tol;
@@ -69,10 +70,14 @@ module tsa_fine
 
   always_ff @(posedge clk) begin
     if (start) begin
-      frequency <= freq;
-      hop       <= freq_tag.hop;
-      freq_tol  <= freq_tag.freq_tol;
-      phase_tol <= freq_tag.phase_tol;
+      frequency   <= freq;
+      hop         <= freq_tag.hop;
+      freq_tol    <= freq_tag.freq_tol;
+      phase_tol   <= freq_tag.phase_tol;
+
+      // phi[0] is -64 times the increment, of which only F[9:0] reaches
+      // bits 31:16
+      start_phase <= {-freq[9:0], 6'd0};
     end
   end
 
@@ -97,12 +102,13 @@ module tsa_fine
   // ==========================================================================
 
   tsa_fine_nco u_nco (
-    .clk       (clk),
-    .load      (nco_start),
-    .step      (fine_data_valid),
-    .increment (frequency[15:0]),
-    .cosine    (cosine),
-    .sine      (sine)
+    .clk         (clk),
+    .load        (nco_start),
+    .step        (fine_data_valid),
+    .increment   (frequency[15:0]),
+    .start_phase (start_phase),
+    .cosine      (cosine),
+    .sine        (sine)
   );
 
   tsa_fine_demod u_demod (

@@ -9,6 +9,7 @@ module tsa_fine_nco
   input  logic               load,
   input  logic               step,
   input  logic [15:0]        increment,
+  input  logic [15:0]        start_phase,
   output logic signed [11:0] cosine,
   output logic signed [11:0] sine
 );
@@ -16,7 +17,6 @@ module tsa_fine_nco
   // Bits 31:16 of the 32-bit phase. The increment is F * 2^16, so the low
   // half of the accumulator never leaves zero and is not built.
   logic [15:0]        phase;
-  logic [15:0]        first_phase;
   logic [15:0]        current;
   logic [1:0]         quadrant;
   logic [5:0]         offset;
@@ -29,11 +29,11 @@ module tsa_fine_nco
   // Phase
   // ==========================================================================
 
-  // A load restarts at phi[0] = -64 * inc, so that phase zero falls on
-  // sample 64. Only F[9:0] reaches bits 31:16 of that product. The register
-  // then holds the phase one sample ahead of the coefficients.
-  assign first_phase = {-increment[9:0], 6'd0};
-  assign current     = load ? first_phase : phase;
+  // A load restarts at start_phase, phi[0] = -64 * inc, which the fine
+  // stage registers with the frequency so that the negation stays off the
+  // table look-up. The register then holds the phase one sample ahead of the
+  // coefficients.
+  assign current = load ? start_phase : phase;
 
   always_ff @(posedge clk) begin
     if (load || step) begin
