@@ -81,10 +81,10 @@ gds:    $(BUILD)/6_final.gds
 BACKEND := flow/config.tcl flow/config_backend.tcl flow/corners.tcl
 
 INPUTS_stitch := $(BUILD)/5_place.odb $(BACKEND) flow/stitch.tcl constraints/tsa_func.sdc
-INPUTS_cts    := $(BUILD)/5_1_stitch.odb $(BACKEND) flow/cts.tcl constraints/tsa_func.sdc
+INPUTS_cts    := $(BUILD)/5_1_stitch.odb $(BACKEND) flow/cts.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
 INPUTS_hold   := $(BUILD)/5_2_cts.odb $(BACKEND) flow/hold.tcl constraints/tsa_shift.sdc
-INPUTS_route  := $(BUILD)/5_3_hold.odb $(BACKEND) flow/route.tcl constraints/tsa_func.sdc
-INPUTS_finish := $(BUILD)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc
+INPUTS_route  := $(BUILD)/5_3_hold.odb $(BACKEND) flow/route.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
+INPUTS_finish := $(BUILD)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
 INPUTS_gds    := $(BUILD)/6_final.odb flow/gds.py
 
 $(BUILD)/5_1_stitch.odb: $(BUILD)/stitch.digest
@@ -189,6 +189,30 @@ check-xprop: $(BUILD)/1_synth.v
 	    echo "tests/check_xprop.sh passed an output without reset"; exit 1; \
 	fi
 	@grep -m 1 "power-up, both  *m_axis_tvalid  *x" $(CHECKS)/check_xprop_case.log || { tail $(CHECKS)/check_xprop_case.log; exit 1; }
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners,
+# each corner in a session of its own.
+.PHONY: views
+views: $(BUILD)/6_final.gds
+	$(call stage,7_views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,7_views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)
+	@ls $(BUILD)/views
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Everything from the RTL to the GDS, the sign-off command on it, and the
+# project's own checks on the stitched database and the netlists. The
+# command's verdict is the sign-off; the checks cover what it does not judge.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/tsa.toml
+	$(MAKE) check-scan check-xprop
 
 # ============================================================================
 # Housekeeping

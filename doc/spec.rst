@@ -333,6 +333,13 @@ stages. The running-maximum compare and update takes one cycle per bin and
 keeps at least 1.5 ns of placed slack, because the final revision adds its
 exclusion test to the same cycle.
 
+3.4 Levels
+----------
+
+The block is laid out flat, with no hardened partition inside it, so its
+sign-off timing is already flat and no separate timing across a hierarchy
+applies.
+
 4. Output Stream
 ================
 

@@ -10,12 +10,17 @@ read_liberty -corner fast $sram_fast_lib
 
 # A constraint that names nothing stops the stage, as in placement. Read
 # after the tree, the port budgets take their reference register from it.
+# Functional mode also takes the scan ports' budgets from a file of their own.
 proc read_constraints {mode} {
-    utl::teeStringBegin
-    read_sdc constraints/tsa_$mode.sdc
-    set messages [utl::teeStringEnd]
-    if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
-        error "constraints/tsa_$mode.sdc: $line"
+    set files [list constraints/tsa_$mode.sdc]
+    if {$mode eq "func"} { lappend files constraints/tsa_func_scan.sdc }
+    foreach file $files {
+        utl::teeStringBegin
+        read_sdc $file
+        set messages [utl::teeStringEnd]
+        if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
+            error "$file: $line"
+        }
     }
 }
 

@@ -27,12 +27,15 @@ foreach {layer adjustment} $route_adjustments {
 
 # Global route stops on any overflow that its iterations leave. The database
 # is then kept for the congestion picture beside the router's report.
-if {[catch {global_route -congestion_report_file $run_dir/reports/congestion.rpt \
-                -congestion_iterations 100 -verbose} message]} {
-    write_db $run_dir/5_4_grt_failed.odb
-    error "global route: $message"
+proc route_globally {} {
+    if {[catch {global_route -congestion_report_file $::run_dir/reports/congestion.rpt \
+                    -congestion_iterations 100 -verbose} message]} {
+        write_db $::run_dir/5_4_grt_failed.odb
+        error "global route: $message"
+    }
 }
 
+route_globally
 estimate_parasitics -global_routing
 summary global
 
@@ -40,15 +43,16 @@ summary global
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
 
-# Wires seen by the router are longer than the placement estimate. Repair
-# reroutes only the nets it touches.
-global_route -start_incremental
+# Wires seen by the router are longer than the placement estimate. The
+# design is routed afresh after repair, since the incremental router stopped
+# on a corrupt edge count (GRT-0229, usage 65534) once the repaired cells
+# were legalized. A full global route takes under a minute here.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 detailed_placement
-global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
 global_connect
+route_globally
 estimate_parasitics -global_routing
 summary repaired
 
@@ -86,12 +90,10 @@ while {[check_antennas -report_file $run_dir/reports/antenna_route.rpt] && $roun
 # Report and checkpoint
 # ----------------------------------------------------------------------------
 
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+# The router writes its report even when it is empty.
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 set summary [open $run_dir/reports/route.rpt w]
 puts $summary [format "%-22s %12d" router_violations $violations]

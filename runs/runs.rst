@@ -36,11 +36,16 @@ cts-1      tree        -0.062    --         -0.111     not routed  not run  not 
 place-5    placement   -0.003    -0.003     -0.466     not routed  not run  952,043         width 11, shared ties, adopted
 route-1    tree        -0.024    -0.032     +0.054     not routed  not run  1,040,905       scan_en on one net, stopped at global route
 route-2    GDS         +0.040    0.000      +0.009     0           0        1,056,150       first GDS, one antenna net left
-signoff-1  sign-off    -0.287    -0.362     -0.055     0           running  1,056,150       route-2 judged by signoff run, extracted
+signoff-1  sign-off    -0.287    -0.362     -0.055     0           stopped  1,056,150       route-2 judged by signoff run, extracted
+route-3    GDS         +0.182    0.000      +0.006     0           0        1,058,635       hold margin 0.10, tap names apart, no antenna
+signoff-2  sign-off    -0.011    -0.011     +0.001     0           running  1,058,635       route-3 judged by signoff run, extracted
 =========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The records ``place-1.rst`` to ``place-5.rst``, ``cts-1.rst`` and
 ``route-1.rst`` onwards beside this file give each run's cause, fix and
-figures. ``signoff-1.rst`` gives the sign-off command's figures for route-2,
-which are worse than the flow's own: its parasitics are extracted afresh, and
-its first attempt also uncovered nets whose names clashed with cells.
+figures. ``signoff-1.rst`` and ``signoff-2.rst`` give the sign-off command's
+figures for route-2 and route-3, which are worse than the flow's own: its
+parasitics are extracted afresh, and its first attempt also uncovered nets
+whose names clashed with cells. The DRC column of a sign-off row is the kit's
+deck (the DRC run of signoff-1 was stopped unfinished to free the cores for
+signoff-2); that of a flow row is the router's own count.

@@ -8,32 +8,42 @@ peak, demodulates the same samples at that frequency and reports phase,
 magnitude and a settled flag as 64-bit records. It is built flat in IHP SG13G2
 at 137.5 MHz with six 256 x 32 SRAMs.
 
-![Placed layout of the base revision](runs/layout.png)
+![Routed layout of the base revision](runs/layout.png)
 
-**Status: not signed off.** The base revision is placed; routing and the full
-sign-off run are the next work. Open items stand in `signoff/pending`.
+**Status: not signed off.** The base revision is routed and has a GDS. The
+sign-off run on it (signoff-2) leaves one setup endpoint 11 ps short, four
+SRAM read-data pins over their capacitance limit and a register-naming fault
+of the RTL comparison, with DRC still to finish; the RTL already holds the
+fixes for the first two causes. Every open item stands in `signoff/pending`
+with its figure. The final revision with second-peak reporting is not built
+yet.
 
 ## Targets and results
 
-The figures below come from commit FIGCOMMIT. Placement figures are from run
-place-5 (runs/place-5.rst) at slow_1p08V_125C with ideal clocks, 5% OCV and
-estimated parasitics. Function figures are from `signoff run --only
-lock,design,bench,coverage,mutants`.
+The figures come from the sign-off command's run signoff-2
+(`runs/signoff-2.rst`) on the layout of run route-3, built from the RTL of
+commit 60c18b9, unless the source column names a placement run or the
+function checks (`signoff run --only lock,design,bench,coverage,mutants` at
+commit 60c18b9). Timing is with extracted parasitics and 5% OCV.
 
 | Target                               | Specification              | Measured                          | Source          |
 |--------------------------------------|----------------------------|-----------------------------------|-----------------|
-| clk_core setup, slow corner          | 7.272 ns, 0.22 ns uncert.  | WNS -0.003 ns (placed)            | place-5         |
-| clk_ddc setup, slow corner           | 12.5 ns, 0.40 ns uncert.   | met (placed)                      | place-5         |
-| Hold, fast corner                    | 0.05 ns uncertainty        | not run (no clock tree yet)       | ·               |
+| Setup, slow corner, both modes       | 0 ns or more               | -0.011 ns (1 endpoint, u_fine)    | signoff-2       |
+| Hold, every corner                   | 0 ns or more               | +0.001 ns                         | signoff-2       |
+| clk_core, clk_ddc                    | 7.272 ns, 12.5 ns          | as specified, 0.22/0.40 ns uncert.| signoff-2       |
+| Port budgets (s_axis, m_axis)        | 5.0 ns, 3.6 ns             | met, port skew 0.133 ns           | signoff-2       |
 | Running-maximum compare slack        | at least 1.5 ns placed     | 2.518 ns                          | place-5         |
 | Spectrum interval (throughput)       | at most 256 cycles         | 256 cycles                        | bench workload  |
 | Last bin to NCO running              | at most 21 cycles          | 20 cycles                         | RTL assertion   |
-| Utilization (plan's measure)         | 52%                        | 51.73%                            | place-5         |
+| Utilization (plan's measure)         | 52%                        | 51.73% (sign-off's measure 64.9%) | place-5         |
 | Outline                              | exactly 3:2                | 1808.73 x 1205.82 um              | place-5         |
-| Planned size                         | about 31,000 cells         | 44,660 logic cells (FFT_WIDTH 11) | place-5         |
-| Static IR drop                       | 3% per rail                | not run                           | ·               |
-| Coverage, lines and branches         | 90%                        | 99.6%, 99.3%                      | signoff         |
-| Mutants, all and control             | 85%, 70%                   | 96.7%, 90%                        | signoff         |
+| Planned size                         | about 31,000 cells         | 44,658 logic cells (FFT_WIDTH 11) | signoff-2       |
+| Static IR drop                       | 3% per rail                | 0.28% (3.4 mV)                    | signoff-2       |
+| Power, workload                      | ·                          | 145.6 mW                          | signoff-2       |
+| Slew, capacitance, fanout            | Liberty limits             | 4 SRAM read-data pins over        | signoff-2       |
+| DRC, LVS                             | clean                      | LVS clean on route-2, DRC running | signoff-1, -2   |
+| Coverage, lines and branches         | 90%                        | 99.6%, 99.3%                      | function checks |
+| Mutants, all and control             | 85%, 70%                   | 100%, 95% (30/30, 19/20)          | function checks |
 
 The planned size of 31,000 cells was an estimate. Its area (840,000 um²) was
 close, but the count was not, and the specification corrects it (section 8).
