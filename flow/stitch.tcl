@@ -157,6 +157,8 @@ lappend chains [chain_order $ddc_units]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_2]
+set test_mode [[$block findBTerm test_mode] getNet]
 set core [$block getCoreArea]
 
 proc output_net {inst} {
@@ -170,10 +172,11 @@ proc output_net {inst} {
 }
 
 # A port buffer stands just inside the core above its pin.
-proc port_buffer {name port} {
-    set inst [odb::dbInst_create $::block $::buffer_master $name]
+proc port_buffer {name port {master {}}} {
+    if {$master eq {}} { set master $::buffer_master }
+    set inst [odb::dbInst_create $::block $master $name]
     set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
-    set x [expr {max([$::core xMin], min([$::core xMax] - [$::buffer_master getWidth], [$box xMin]))}]
+    set x [expr {max([$::core xMin], min([$::core xMax] - [$master getWidth], [$box xMin]))}]
     $inst setLocation $x [$::core yMin]
     $inst setPlacementStatus PLACED
     return $inst
@@ -214,8 +217,11 @@ foreach chain $chains {
         odb::dbNet_destroy $tie_net
     }
 
-    set output [port_buffer scan_out_buffer_$index "scan_out\[$index\]"]
+    # The last flop of a chain may have no reset, so scan_out passes through
+    # a gate that holds it low outside test mode, as the RTL ties it.
+    set output [port_buffer scan_out_gate_$index "scan_out\[$index\]" $::scan_out_gate_master]
     [$output findITerm A] connect $net
+    [$output findITerm B] connect $test_mode
     [$output findITerm X] connect $port_net
     incr index
 }

@@ -19,7 +19,8 @@ followed signoff-1), the run was made from a work tree that holds the RTL the
 layout was built from, with every other file at the current commit.
 
 Every layout, timing and logic check passes on its items except the three
-below. DRC and LVS were still running when this record was written.
+below. LVS passes (the SRAMs are black boxes to it). The kit's DRC deck was
+still running when this record was written.
 
 .. code-block:: text
 
@@ -70,6 +71,6 @@ wire length                     2,193,825 um    2,195,430 um
 4. Not checked
 ==============
 
-DRC and LVS of this GDS had not finished. LVS passed on the route-2 GDS.
+The kit's DRC deck on this GDS had not finished.
 The scan shift and four-state checks were run on the stitched database and
 the synthesized netlist, not on this final netlist.

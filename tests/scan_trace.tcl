@@ -57,6 +57,11 @@ proc chain_loads {net inverted} {
         } elseif {[regexp {^sg13g2_inv_} $master]} {
             set next [[$inst findITerm Y] getNet]
             if {$next ne "NULL"} { lappend found {*}[chain_loads $next [expr {!$inverted}]] }
+        } elseif {[regexp {^sg13g2_and2_} $master] && $pin eq "A"
+                  && [[[$inst findITerm B] getNet] getName] eq "test_mode"} {
+            # The gate before scan_out opens in test mode.
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL"} { lappend found {*}[chain_loads $next $inverted] }
         }
     }
     return $found
