@@ -25,7 +25,7 @@ The figures come from the sign-off command's run signoff-2
 (`runs/signoff-2.rst`) on the layout of run route-3, built from the RTL of
 commit 60c18b9, unless the source column names a placement run or the
 function checks (`signoff run --only lock,design,bench,coverage,mutants` at
-commit 60c18b9). Timing is with extracted parasitics and 5% OCV.
+commit 2eecdab). Timing is with extracted parasitics and 5% OCV.
 
 | Target                               | Specification              | Measured                          | Source          |
 |--------------------------------------|----------------------------|-----------------------------------|-----------------|
