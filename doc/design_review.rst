@@ -10,9 +10,10 @@ Waikato-TSA Design Review
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before design work, by working
-concrete cases through it. Each fault below was shown with a failing case, and
-the plan and this specification were changed for it. The last column names the
+The faults below were found in the plan by working concrete cases through it
+against the requirements. Each was shown with a failing case, and the plan and
+this specification were changed for it. Rows DR-1 to DR-11 were found before
+design work, rows SR-1 to SR-5 in a second pass over the plan. The last column names the
 test or run that covers the fix. Bench runs are named by their ``+test=``
 argument, model checks by their function in tests/test_model.py.
 
@@ -155,7 +156,7 @@ argument, model checks by their function in tests/test_model.py.
 2. Figures Recomputed
 =====================
 
-The review recomputed these budgets and found them sound: the SRAM read path
+These budgets were recomputed and found sound: the SRAM read path
 (about 1.2 ns left after 5% OCV, uncertainty and scan-flop setup), the port
 budgets, the 21-cycle handoff, the fine pass within its hop, the static IR
 drop, a clock tree of five levels at fanout 8, the circular neighbours of
