@@ -78,7 +78,8 @@ the installed `signoff` command: only its SIGNOFF PASS counts as signed off.
 make test        # the CI test command: model, bench, flow through placement, checks
 make place       # synthesis, scan replacement, floorplan, grid, placement
 make gds         # the back end to a routed GDS
-make signoff     # everything from a clean checkout, then the full sign-off run
+make views       # hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+make signoff     # everything to the GDS, the sign-off run and the own checks
 ```
 
 Build results go to `build/`, which is not part of the repository.
