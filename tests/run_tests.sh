@@ -48,8 +48,13 @@ step cases_current  cases_current
 # Function: lock, design, bench, coverage, mutants
 # ----------------------------------------------------------------------------
 
-step function  signoff run signoff/tsa.toml --only lock,design,bench,coverage,mutants \
+step function  signoff run signoff/tsa.toml --only lock,design,bench,coverage \
                    --out build/signoff/ci-function
+
+# Mutants run one at a time. With parallel runs the command's runner once
+# failed to start a bench script ("Text file busy"), which fails the check.
+step mutants   signoff run signoff/tsa.toml --only mutants -j 1 \
+                   --out build/signoff/ci-mutants
 
 # ----------------------------------------------------------------------------
 # Flow through placement, its checks and the early sign-off run
