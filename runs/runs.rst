@@ -38,7 +38,7 @@ route-1    tree        -0.024    -0.032     +0.054     not routed  not run  1,04
 route-2    GDS         +0.040    0.000      +0.009     0           0        1,056,150       first GDS, one antenna net left
 signoff-1  sign-off    -0.287    -0.362     -0.055     0           stopped  1,056,150       route-2 judged by signoff run, extracted
 route-3    GDS         +0.182    0.000      +0.006     0           0        1,058,635       hold margin 0.10, tap names apart, no antenna
-signoff-2  sign-off    -0.011    -0.011     +0.001     0           running  1,058,635       route-3 judged by signoff run, extracted
+signoff-2  sign-off    -0.011    -0.011     +0.001     0           1        1,058,635       route-3 judged by signoff run, extracted
 =========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The records ``place-1.rst`` to ``place-5.rst``, ``cts-1.rst`` and

@@ -19,8 +19,8 @@ followed signoff-1), the run was made from a work tree that holds the RTL the
 layout was built from, with every other file at the current commit.
 
 Every layout, timing and logic check passes on its items except the three
-below. LVS passes (the SRAMs are black boxes to it). The kit's DRC deck was
-still running when this record was written.
+below, and the kit's DRC deck finds one Metal2 spacing marker. LVS passes
+(the SRAMs are black boxes to it).
 
 .. code-block:: text
 
@@ -31,6 +31,8 @@ still running when this record was written.
    OPEN  electrical  capacitance/func/slow_1p08V_125C: 4 pins over; worst
                      u_window_store/u_bank[3].u_sram/u_macro/A_DOUT[27]
                      90.85 fF (at most 64)
+   OPEN  drc         rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or
+                     notch: 0.21 um.' at (1041.60, 786.91) in tsa
 
 2. Diagnosis
 ============
@@ -40,6 +42,10 @@ RTL now removes (output FIFO entries as a packed array, the NCO's start phase
 registered with the frequency). A layout built from that RTL was under way
 when this run was made. The hold margin cleared the spectrum bank's
 write-data pin, and the extra antenna rounds cleared the last antenna net.
+
+The DRC marker is a corner-to-corner Metal2 spacing of two wires that the
+router's own checker passed. It is left for an ECO round on the routed
+database, which reroutes the net.
 
 The read-data pins of window bank 3 drive too much wire: their capture flops
 are placed by the placer's own choice, up to about 100 um from the macro's
@@ -71,6 +77,5 @@ wire length                     2,193,825 um    2,195,430 um
 4. Not checked
 ==============
 
-The kit's DRC deck on this GDS had not finished.
 The scan shift and four-state checks were run on the stitched database and
 the synthesized netlist, not on this final netlist.

@@ -13,7 +13,7 @@ at 137.5 MHz with six 256 x 32 SRAMs.
 **Status: not signed off.** The base revision is routed and has a GDS. The
 sign-off run on it (signoff-2) leaves one setup endpoint 11 ps short, four
 SRAM read-data pins over their capacitance limit and a register-naming fault
-of the RTL comparison, with the kit's DRC still to finish. The RTL and flow
+of the RTL comparison, and one Metal2 spacing marker in the kit's DRC. The RTL and flow
 already hold the fixes for the first two causes and for unknown scan outputs,
 and the layout built from them was not finished at this commit. Every open item stands in `signoff/pending`
 with its figure. The final revision with second-peak reporting is not built
@@ -42,7 +42,7 @@ commit 2eecdab). Timing is with extracted parasitics and 5% OCV.
 | Static IR drop                       | 3% per rail                | 0.28% (3.4 mV)                    | signoff-2       |
 | Power, workload                      | ·                          | 145.6 mW                          | signoff-2       |
 | Slew, capacitance, fanout            | Liberty limits             | 4 SRAM read-data pins over        | signoff-2       |
-| DRC, LVS                             | clean                      | LVS clean, DRC not finished       | signoff-2       |
+| DRC, LVS                             | clean                      | LVS clean, 1 Metal2 spacing marker| signoff-2       |
 | Coverage, lines and branches         | 90%                        | 99.6%, 99.3%                      | function checks |
 | Mutants, all and control             | 85%, 70%                   | 100%, 95% (30/30, 19/20)          | function checks |
 
