@@ -480,9 +480,12 @@ and every placed cell, so it reads higher. The floorplan check reports both.
 -----------
 
 The die is a rectangle of exactly 3:2 with the long side west to east. The
-core is the die less a 15 um margin on each side. The SRAM
+core is the die less a 15 um margin on each side, rounded up to the site
+width (0.48 um) and the row height (3.78 um). The SRAM
 (RM_IHPSG13_1P_256x32_c2_bm_bist) measures 416.64 x 118.78 um, so the six
-footprints take 296,931 um².
+footprints take 296,931 um². The outline is fixed at RTL freeze (9.7):
+die 1803.06 x 1202.04 um, core (15.36, 15.12) to (1788.00, 1186.92) um,
+310 rows.
 
 9.3 Macros
 ----------
@@ -494,6 +497,12 @@ window banks take the west end of each row (banks 0 and 2 north, 1 and 3 south,
 Halos are 20 um, and the channels between macros are kept free of standard
 cells by placement blockages. The middle of each row, about 400 um wide, is
 free.
+
+Each read-data bit goes straight into its capture flop, which placement puts
+on one of the two rows just outside the halo, under its pin, and holds there
+until the clock tree (3.3: about 1.2 ns are left after the SRAM's
+clock-to-output). The floorplan check fails a capture flop more than 40 um
+from its pin.
 
 9.4 Logic and pins
 ------------------
@@ -527,6 +536,22 @@ The static IR drop is at most 3% of the supply on each rail.
 kit's fanout limit, and the SRAMs' clock arrives before that of their
 read-data flops. Clock gates stand at each unit's enable, chiefly for the
 transform's delay lines when no frame is in flight.
+
+9.7 RTL Freeze
+--------------
+
+The RTL is frozen at commit 2eecdab (``rtl/`` and ``design.json`` as they
+stand there; nothing in them has changed since). Its base netlist after
+synthesis and scan replacement has 925,351.3 um² of standard cells by the
+measure of 9.1. The smallest die of exactly 3:2, in whole rows, at which that
+netlist is at or below 52% is 1803.06 x 1202.04 um (a height of 318 rows),
+where it stands at 51.98%. ``flow/floorplan.tcl`` fixes that outline
+(``frozen_rows``) for every later netlist, and its report gives beside it the
+die that 52% would give the netlist in hand (``sized_die_um``). The final
+revision's netlist must come to about 56% in the same outline.
+
+From the freeze on, every change to ``rtl/`` names its reason (a report, a
+review finding or a failing test) in its commit message.
 
 10. Final Revision
 ==================

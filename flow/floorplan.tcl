@@ -70,20 +70,33 @@ set core_needed [expr {$cell_area / $target_util + $footprints}]
 
 # The core corners sit on the site grid, so each margin is 15 um rounded up
 # to a site width or a row. The die height runs in whole rows, which gives
-# equal north and south margins, and the width is exactly 1.5 times it. The
-# smallest such die that meets the utilization is taken.
+# equal north and south margins, and the width is exactly 1.5 times it.
 set core_lx [format %.3f [expr {ceil($die_margin / $site_width) * $site_width}]]
 set core_ly [format %.3f [expr {ceil($die_margin / $row_height) * $row_height}]]
+proc outline {steps} {
+    global aspect row_height die_margin site_width core_lx core_ly
+    set height [format %.3f [expr {$steps * $row_height}]]
+    set width  [format %.3f [expr {$aspect * $height}]]
+    set ux [format %.3f [expr {floor(($width - $die_margin) / $site_width) * $site_width}]]
+    set uy [format %.3f [expr {$height - $core_ly}]]
+    return [list $width $height $ux $uy [expr {($ux - $core_lx) * ($uy - $core_ly)}]]
+}
+
+# The smallest such die at which this netlist meets the target utilization.
+# It is reported for every netlist; it set the frozen outline below.
 set steps [expr {int(sqrt($core_needed / $aspect) / $row_height)}]
 while {1} {
-    set die_height [format %.3f [expr {$steps * $row_height}]]
-    set die_width  [format %.3f [expr {$aspect * $die_height}]]
-    set core_ux [format %.3f [expr {floor(($die_width - $die_margin) / $site_width) * $site_width}]]
-    set core_uy [format %.3f [expr {$die_height - $core_ly}]]
-    set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-    if {$cell_area / ($core_area - $footprints) <= $target_util} break
+    lassign [outline $steps] sized_width sized_height - - sized_core_area
+    if {$cell_area / ($sized_core_area - $footprints) <= $target_util} break
     incr steps
 }
+
+# RTL freeze: the outline is the die that 52% gave the base netlist of the
+# frozen RTL (925,351.3 um2 of cells, 51.98%, doc/spec.rst section 9.7), in
+# rows of 3.78 um. It stays for every later netlist of the block.
+set frozen_rows 318
+lassign [outline $frozen_rows] die_width die_height core_ux core_uy core_area
+
 if {[um $die_width] % 5 || [um $die_height] % 5 || 2 * [um $die_width] != 3 * [um $die_height]} {
     error "die $die_width x $die_height um is off the manufacturing grid or not 3:2"
 }
@@ -255,6 +268,7 @@ puts $report [format "%-22s %12d" core_rows $rows]
 puts $report [format "%-22s %12.1f" cell_area_um2 $cell_area]
 puts $report [format "%-22s %12.1f" sram_area_um2 $footprints]
 puts $report [format "%-22s %12.2f" utilization_pct $utilization]
+puts $report [format "%-22s %12s" sized_die_um "$sized_width x $sized_height"]
 puts $report [format "%-22s %12.3f" clock_pin_x_um $gap_middle]
 foreach slot [lsort [dict keys $slots]] {
     lassign [sram_box $slot] lx ly
