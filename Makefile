@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DEFAULT_GOAL := place
-.PHONY: synth scan floorplan grid place ci-flow check-flow check-floorplan clean FORCE
+.PHONY: synth scan floorplan grid place ci-flow check-flow check-floorplan check-stitch clean FORCE
 
 # ============================================================================
 # Flow
@@ -141,8 +141,31 @@ check-floorplan: $(BUILD)/5_place.odb
 	    echo "tests/check_floorplan.tcl passed a rotated SRAM"; exit 1; \
 	fi
 	@grep "^FAIL  sram_spectrum1" $(LOGS)/check_floorplan_case.log || { tail $(LOGS)/check_floorplan_case.log; exit 1; }
+	@echo "== check_floorplan capture flop far from its SRAM (must fail)"
+	@if env FLOORPLAN_CASE=tests/cases/floorplan_far_capture.tcl $(OPENROAD) tests/check_floorplan.tcl \
+	        > $(LOGS)/check_floorplan_far.log 2>&1; then \
+	    echo "tests/check_floorplan.tcl passed a capture flop far from its pin"; exit 1; \
+	fi
+	@grep "^FAIL  capture_flops.*u_bank\[0\].*A_DOUT\[0\]" $(LOGS)/check_floorplan_far.log || { tail $(LOGS)/check_floorplan_far.log; exit 1; }
 
-ci-flow: check-flow check-floorplan
+# Stitching must stop on a chain that ends on a synchronizer's first stage
+# and on a flop left out of every chain. Each case runs in a folder of its
+# own beside the placed database.
+STITCH_CASES := stitch_first_stage_last:first.stage stitch_flop_left_out:SCD.is.on.no.net
+
+check-stitch: $(BUILD)/5_place.odb
+	@for entry in $(STITCH_CASES); do \
+	    case=$${entry%%:*}; pattern=$${entry#*:}; dir=$(BUILD)/checks/$$case; \
+	    echo "== stitch $$case (must fail)"; \
+	    rm -rf $$dir; mkdir -p $$dir/reports; ln -s $(abspath $(BUILD)/5_place.odb) $$dir/5_place.odb; \
+	    if env RUN_DIR=$$dir STITCH_CASE=tests/cases/$$case.tcl $(OPENROAD) flow/stitch.tcl > $$dir/stitch.log 2>&1; then \
+	        echo "flow/stitch.tcl passed $$case"; exit 1; \
+	    fi; \
+	    grep -E "stitching faults, first .*$$pattern" $$dir/stitch.log || { tail $$dir/stitch.log; exit 1; }; \
+	    test ! -e $$dir/5_1_stitch.odb || { echo "$$case wrote a database"; exit 1; }; \
+	done
+
+ci-flow: check-flow check-floorplan check-stitch
 	$(SIGNOFF) run signoff/tsa.toml --early $(BUILD)/5_place.odb
 
 # ============================================================================

@@ -28,6 +28,73 @@ foreach cell $dont_use { set_dont_use [get_lib_cells $cell] }
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Each read-data bit of an SRAM goes straight into a flop at the macro's pin
+# edge (plan section 4: about 1.2 ns are left after the clock-to-output).
+# The capture flops are put on the first two rows outside the halo, under
+# their pins, in two staggered rows since a flop is wider than the pin
+# pitch, and held there through placement. A read-data bit that reaches
+# anything but a flop's D pin stops the run.
+proc capture_rows {sram} {
+    global halo
+    set block [ord::get_db_block]
+    set bbox [$sram getBBox]
+    set halo_dbu [ord::microns_to_dbu $halo]
+    set below [expr {[$sram getOrient] eq "R0"}]
+    set levels {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= [$bbox xMin] || [$box xMin] >= [$bbox xMax]} continue
+        if {($below && [$box yMax] <= [$bbox yMin] - $halo_dbu)
+            || (!$below && [$box yMin] >= [$bbox yMax] + $halo_dbu)} {
+            lappend levels [list [$box yMin] [$row getOrient]]
+        }
+    }
+    set levels [lsort -unique -integer -index 0 $levels]
+    if {$below} { set levels [lreverse $levels] }
+    if {[llength $levels] < 2} { error "no two rows beside the pin edge of [$sram getName]" }
+    return [lrange $levels 0 1]
+}
+
+proc place_capture_flops {} {
+    global site_width
+    set block [ord::get_db_block]
+    set site_dbu [ord::microns_to_dbu $site_width]
+    set placed {}
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        set flops {}
+        foreach iterm [$sram getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm} continue
+                set flop [$load getInst]
+                if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+                    error "[$iterm getNet] reaches [[$flop getMaster] getName] [$flop getName]/[[$load getMTerm] getName], not a flop's D"
+                }
+                lappend flops [list $pin_x $flop]
+            }
+        }
+        set rows [capture_rows $sram]
+        set index 0
+        foreach entry [lsort -integer -index 0 $flops] {
+            lassign $entry pin_x flop
+            set width [[$flop getMaster] getWidth]
+            set x [expr {(($pin_x - $width / 2) / $site_dbu) * $site_dbu}]
+            lassign [lindex $rows [expr {$index % 2}]] row_y orient
+            $flop setOrient $orient
+            $flop setLocation $x $row_y
+            $flop setPlacementStatus FIRM
+            lappend placed $flop
+            incr index
+        }
+        puts "[$sram getName]: [llength $flops] capture flops at the pin edge"
+    }
+    return $placed
+}
+
+set capture_flops [place_capture_flops]
+
 # Every switching port gets its own buffer beside the pin. scan_en and
 # test_mode are constant in both modes and keep none.
 buffer_ports
@@ -69,6 +136,9 @@ if {[llength $chained]} {
 }
 detailed_placement
 optimize_mirroring
+
+# The capture flops are free again for the clock tree's legalisation.
+foreach flop $capture_flops { $flop setPlacementStatus PLACED }
 check_placement -verbose -report_file_name $run_dir/reports/check_placement.rpt
 
 # New buffers need their supply pins joined.

@@ -151,6 +151,13 @@ for {set i 0} {$i < $scan_core_chains} {incr i} {
 }
 lappend chains [chain_order $ddc_units]
 
+# A case script of the tests may spoil the chains here, so that the checks
+# after stitching are seen to fail.
+if {[info exists ::env(STITCH_CASE)]} {
+    puts "case $::env(STITCH_CASE)"
+    source $::env(STITCH_CASE)
+}
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------

@@ -123,6 +123,34 @@ foreach a $srams {
 }
 verdict sram_overlap [expr {$overlaps == 0}] "[expr {$overlaps / 2}] overlapping pairs"
 
+# Each read-data bit goes straight into a flop's D pin at the pin edge: the
+# flop's nearest corner lies within 40 um of the pin (a 20 um halo, two rows
+# and half a flop's width).
+set capture_limit [ord::microns_to_dbu 40.0]
+set far {}
+set bits 0
+foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
+        # Spectrum banks leave their top ten bits unread.
+        if {![llength $loads] && ![llength [[$iterm getNet] getBTerms]]} continue
+        incr bits
+        set load [lindex $loads 0]
+        set flop [$load getInst]
+        set bbox [$flop getBBox]
+        set dx [expr {max(0, [$bbox xMin] - $pin_x, $pin_x - [$bbox xMax])}]
+        set dy [expr {max(0, [$bbox yMin] - $pin_y, $pin_y - [$bbox yMax])}]
+        if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D"
+            || ![string match sg13g2_sdf* [[$flop getMaster] getName]] || $dx + $dy > $capture_limit} {
+            lappend far "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] [um [expr {$dx + $dy}]] um"
+        }
+    }
+}
+verdict capture_flops [expr {$bits > 0 && ![llength $far]}] \
+    "[expr {$bits - [llength $far]}] of $bits read-data bits into a flop within 40 um [lrange $far 0 1]"
+
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
