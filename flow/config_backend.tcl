@@ -46,7 +46,10 @@ set sram_clock_level   4
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 
-set setup_margin       0.0
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+# which the flow's extraction uses; route-4 read 0.19 ns worse there than in
+# the flow's final report. Setup repair keeps that much in hand.
+set setup_margin       0.20
 set hold_margin        0.10
 set hold_buffer_pct    20
 

@@ -16,6 +16,52 @@ setup_rc
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Diodes at the SRAMs
+# ----------------------------------------------------------------------------
+
+# The SRAM's abstract has no antenna values, so a net across its edge can
+# break the rule in the GDS while check_antennas passes. Each net into an
+# SRAM input gets a diode beside the pin, and each gate that an SRAM drives
+# gets one beside it. Legalisation then finds them a site nearby.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_count 0
+proc add_diode {net x y} {
+    global block diode_master diode_count
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$diode_count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diode_count
+}
+
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set bbox [$sram getBBox]
+    set halo_dbu [ord::microns_to_dbu $halo]
+    set row_dbu [ord::microns_to_dbu $row_height]
+    set edge_y [expr {[$sram getOrient] eq "R0" ? [$bbox yMin] - $halo_dbu - 3 * $row_dbu
+                                                  : [$bbox yMax] + $halo_dbu + 2 * $row_dbu}]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {[$iterm isInputSignal]} {
+            add_diode $net $x $edge_y
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] load_x load_y
+            add_diode $net $load_x $load_y
+        }
+    }
+}
+puts "diodes at SRAM inputs and at the gates that SRAMs drive: $diode_count"
+detailed_placement
+optimize_mirroring
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -47,8 +93,11 @@ summary global
 # design is routed afresh after repair, since the incremental router stopped
 # on a corrupt edge count (GRT-0229, usage 65534) once the repaired cells
 # were legalized. A full global route takes under a minute here.
+# The global-route estimate reads about 0.6 ns worse than extraction (route-4:
+# -0.407 ns after this repair, +0.180 ns extracted), so setup is repaired
+# here without the tree stage's margin.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 detailed_placement
 global_connect
