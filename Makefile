@@ -180,6 +180,7 @@ test:
 
 CHECKS  := build/checks
 SCAN_DB ?= $(BUILD)/5_1_stitch.odb
+XPROP_NETLIST ?= $(BUILD)/1_synth.v
 
 # Every chain of the stitched database must shift a pattern unaltered, after
 # exactly its traced length. A copy with one chain link cut must fail the
@@ -203,11 +204,11 @@ check-scan: $(SCAN_DB)
 # No control output of the synthesized netlist or the RTL may be unknown
 # after any reset. A netlist whose output FIFO flops lost their reset must
 # fail on m_axis_tvalid.
-check-xprop: $(BUILD)/1_synth.v
-	bash tests/check_xprop.sh $(BUILD)/1_synth.v
+check-xprop: $(XPROP_NETLIST)
+	bash tests/check_xprop.sh $(XPROP_NETLIST)
 	@mkdir -p $(CHECKS)
 	@echo "== check_xprop unreset output FIFO (must fail)"
-	@if bash tests/check_xprop.sh $(BUILD)/1_synth.v tests/cases/xprop_unreset_valid.sed \
+	@if bash tests/check_xprop.sh $(XPROP_NETLIST) tests/cases/xprop_unreset_valid.sed \
 	        > $(CHECKS)/check_xprop_case.log 2>&1; then \
 	    echo "tests/check_xprop.sh passed an output without reset"; exit 1; \
 	fi
@@ -233,9 +234,12 @@ views: $(BUILD)/6_final.gds
 # project's own checks on the stitched database and the netlists. The
 # command's verdict is the sign-off; the checks cover what it does not judge.
 .PHONY: signoff
+# The own checks run on the final netlist: the chains of the routed
+# database and the netlist that finish.tcl writes without fill.
 signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/tsa.toml
-	$(MAKE) check-scan check-xprop
+	$(MAKE) check-scan SCAN_DB=$(BUILD)/6_final.odb
+	$(MAKE) check-xprop XPROP_NETLIST=$(BUILD)/6_final.v
 
 # ============================================================================
 # Housekeeping

@@ -48,9 +48,22 @@ set sram_clock_level   4
 
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
 # which the flow's extraction uses; route-4 read 0.19 ns worse there than in
-# the flow's final report. Setup repair keeps that much in hand.
+# the flow's final report. Setup repair after the tree keeps that much in
+# hand, and design repair keeps 15% of each slew and capacitance limit
+# (route-5: 6 SRAM data pins 7% over the slew limit and one flop 4% over its
+# load at sign-off, none in the flow).
 set setup_margin       0.20
+set electrical_margin  15
+
 set hold_margin        0.10
+
+# Hold at the SRAM inputs fell from +0.084 ns after the tree to +0.007 ns at
+# sign-off in route-5, since the SRAM clocks lead their flops. A margin of
+# 0.20 ns on every endpoint took 7,775 hold buffers (mostly scan paths), so
+# the SRAM inputs alone get delay cells up to their own margin.
+set sram_hold_margin   0.20
+set sram_hold_cell     sg13g2_dlygate4sd1_1
+set sram_hold_rounds   3
 set hold_buffer_pct    20
 
 # ----------------------------------------------------------------------------

@@ -131,7 +131,7 @@ summary tree
 # Setup repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 
 set chained {}
@@ -159,6 +159,33 @@ summary setup
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 detailed_placement
+
+# The SRAM inputs keep a larger hold margin at the fast corner: each pin
+# under it gets a delay cell in front, for a few rounds.
+proc sram_hold_repair {} {
+    global sram_hold_margin sram_hold_cell sram_hold_rounds
+    set sram_cells [get_cells -of_objects [get_pins */A_CLK]]
+    set inserted 0
+    for {set round 0} {$round <= $sram_hold_rounds} {incr round} {
+        estimate_parasitics -placement
+        set short {}
+        foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
+            set paths [find_timing_paths -to $pin -path_delay min -scenes fast]
+            if {![llength $paths]} continue
+            if {[get_property [lindex $paths 0] slack] < $sram_hold_margin} { lappend short $pin }
+        }
+        puts "SRAM hold round $round: [llength $short] inputs under $sram_hold_margin ns"
+        if {![llength $short] || $round == $sram_hold_rounds} break
+        foreach pin $short {
+            insert_buffer -buffer_cell $sram_hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_name sram_hold_$inserted -net_name sram_hold_net_$inserted
+            incr inserted
+        }
+        detailed_placement
+    }
+    puts "SRAM hold delay cells: $inserted"
+}
+sram_hold_repair
 optimize_mirroring
 check_placement -verbose -report_file_name $run_dir/reports/check_placement_cts.rpt
 global_connect

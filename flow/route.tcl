@@ -96,7 +96,7 @@ summary global
 # The global-route estimate reads about 0.6 ns worse than extraction (route-4:
 # -0.407 ns after this repair, +0.180 ns extracted), so setup is repaired
 # here without the tree stage's margin.
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 detailed_placement

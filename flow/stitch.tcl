@@ -225,10 +225,15 @@ foreach chain $chains {
     }
 
     # The last flop of a chain may have no reset, so scan_out passes through
-    # a gate that holds it low outside test mode, as the RTL ties it.
-    set output [port_buffer scan_out_gate_$index "scan_out\[$index\]" $::scan_out_gate_master]
-    [$output findITerm A] connect $net
-    [$output findITerm B] connect $test_mode
+    # a gate that holds it low outside test mode, as the RTL ties it. A
+    # buffer of its own then drives the port, as every switching port has.
+    set gate [port_buffer scan_out_gate_$index "scan_out\[$index\]" $::scan_out_gate_master]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm X] connect $gated_net
+    set output [port_buffer scan_out_buffer_$index "scan_out\[$index\]"]
+    [$output findITerm A] connect $gated_net
     [$output findITerm X] connect $port_net
     incr index
 }
@@ -263,7 +268,7 @@ unset_case_analysis [get_ports scan_en]
 
 global_connect
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $run_dir/reports/check_placement_stitch.rpt
