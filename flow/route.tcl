@@ -16,6 +16,58 @@ setup_rc
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# SRAM inputs shared between banks
+# ----------------------------------------------------------------------------
+
+# A net into the inputs of more than one SRAM gets a buffer at each SRAM's
+# pins, which then drives that SRAM alone. In route-6 one buffer drove the
+# same data bit of window banks 1 and 3 over about 600 um of wire, and the
+# pins came 7% over their slew limit at sign-off while the global-route
+# estimate saw none. Nets from tie cells stay as they are.
+set sram_split_buffer sg13g2_buf_4
+
+proc split_sram_nets {buffer_cell} {
+    set sram_cells [get_cells -of_objects [get_pins */A_CLK]]
+    set nets [dict create]
+    set groups [dict create]
+    foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set net_name [get_full_name $net]
+        dict set nets $net_name $net
+        dict lappend groups $net_name [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set inserted 0
+    dict for {net_name entries} $groups {
+        set by_cell [dict create]
+        foreach {cell pin} $entries { dict lappend by_cell $cell $pin }
+        if {[dict size $by_cell] < 2} continue
+        set net [dict get $nets $net_name]
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} { set tied 1 }
+        }
+        if {$tied} continue
+        dict for {cell pins} $by_cell {
+            set xs 0.0; set ys 0.0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+                set xs [expr {$xs + $x}]; set ys [expr {$ys + $y}]
+            }
+            set n [llength $pins]
+            set x [ord::dbu_to_microns [expr {round($xs / $n)}]]
+            set y [ord::dbu_to_microns [expr {round($ys / $n)}]]
+            insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] \
+                -buffer_name sram_split_$inserted -net_name sram_split_net_$inserted
+            incr inserted
+        }
+    }
+    return $inserted
+}
+
+puts "buffers at SRAM inputs shared between banks: [split_sram_nets $sram_split_buffer]"
+
+# ----------------------------------------------------------------------------
 # Diodes at the SRAMs
 # ----------------------------------------------------------------------------
 

@@ -71,3 +71,11 @@ run table only. The own scan and four-state checks passed on this database
 and its netlist (``make check-scan SCAN_DB=build/tsa/6_final.odb``, ``make
 check-xprop XPROP_NETLIST=build/tsa/6_final.v``), each with its bad case
 failing.
+
+One probe of the antennas at the SRAM edges, which the sign-off command
+does not judge (the SRAM abstract carries no antenna values): a run-time
+copy of the kit's antenna deck, edited so that a net's diode area counts
+only where it exceeds 0.16 um² and the diode-relaxed limit no longer
+applies, read this GDS in 17 minutes and reported no marker in any of its
+rules (Ant.a to Ant.i). The deck copy is not part of the repository,
+and the probe is not repeated by make.

@@ -39,12 +39,16 @@ route-2    GDS         +0.040    0.000      +0.009     0           0        1,05
 signoff-1  sign-off    -0.287    -0.362     -0.055     0           stopped  1,056,150       route-2 judged by signoff run, extracted
 route-3    GDS         +0.182    0.000      +0.006     0           0        1,058,635       hold margin 0.10, tap names apart, no antenna
 signoff-2  sign-off    -0.011    -0.011     +0.001     0           1        1,058,635       route-3 judged by signoff run, extracted
+route-4    GDS         +0.180    0.000      +0.031     0           0        1,062,228       frozen RTL; outline 51.98% became the freeze
+signoff-3  sign-off    -0.010    -0.010     +0.030     0           0        1,062,228       first complete run, on route-4
+route-5    GDS         +0.364    0.000      +0.008     0           0        1,061,050       capture flops at pins, setup margin 0.2 ns
+route-6    GDS         +0.367    0.000      +0.062     0           0        1,062,299       scan_out buffers, SRAM input hold cells
 =========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The records ``place-1.rst`` to ``place-5.rst``, ``cts-1.rst`` and
 ``route-1.rst`` onwards beside this file give each run's cause, fix and
-figures. ``signoff-1.rst`` and ``signoff-2.rst`` give the sign-off command's
-figures for route-2 and route-3, which are worse than the flow's own: its
+figures. ``signoff-1.rst`` onwards give the sign-off command's figures for
+route-2, route-3 and route-4, which are worse than the flow's own: its
 parasitics are extracted afresh, and its first attempt also uncovered nets
 whose names clashed with cells. The DRC column of a sign-off row is the kit's
 deck (the DRC run of signoff-1 was stopped unfinished to free the cores for
