@@ -10,7 +10,7 @@ Run route-5: Frozen Outline, Capture Flops at the Pins
 1. Result
 =========
 
-The design was placed again in the frozen outline (1803.06 x 1202.04 um,
+The design was placed again (place-6) in the frozen outline (1803.06 x 1202.04 um,
 51.98%) with each SRAM read-data flop held on the two rows under its pin
 (commit c694b5c), and the back end ran with a setup margin of 0.2 ns after
 the tree and diodes at the SRAM pins (68056d8). From ``make gds``:

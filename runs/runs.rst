@@ -41,6 +41,7 @@ route-3    GDS         +0.182    0.000      +0.006     0           0        1,05
 signoff-2  sign-off    -0.011    -0.011     +0.001     0           1        1,058,635       route-3 judged by signoff run, extracted
 route-4    GDS         +0.180    0.000      +0.031     0           0        1,062,228       frozen RTL; outline 51.98% became the freeze
 signoff-3  sign-off    -0.010    -0.010     +0.030     0           0        1,062,228       first complete run, on route-4
+place-6    placement   +0.014    0.000      -0.505     not routed  not run  949,897         frozen outline, capture flops at the pins
 route-5    GDS         +0.364    0.000      +0.008     0           0        1,061,050       capture flops at pins, setup margin 0.2 ns
 route-6    GDS         +0.367    0.000      +0.062     0           0        1,062,299       scan_out buffers, SRAM input hold cells
 =========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
