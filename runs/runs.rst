@@ -44,13 +44,19 @@ signoff-3  sign-off    -0.010    -0.010     +0.030     0           0        1,06
 place-6    placement   +0.014    0.000      -0.505     not routed  not run  949,897         frozen outline, capture flops at the pins
 route-5    GDS         +0.364    0.000      +0.008     0           0        1,061,050       capture flops at pins, setup margin 0.2 ns
 route-6    GDS         +0.367    0.000      +0.062     0           0        1,062,299       scan_out buffers, SRAM input hold cells
+route-7    GDS         +0.352    0.000      +0.063     0           0        1,063,061       a buffer per SRAM on shared input nets
+signoff-4  sign-off    +0.190    0.000      +0.061     0           0        1,063,061       complete run on route-7: SIGNOFF PASS
 =========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The records ``place-1.rst`` to ``place-5.rst``, ``cts-1.rst`` and
 ``route-1.rst`` onwards beside this file give each run's cause, fix and
-figures. ``signoff-1.rst`` onwards give the sign-off command's figures for
-route-2, route-3 and route-4, which are worse than the flow's own: its
+figures; place-6 is described in ``route-5.rst``, whose placement it is. ``signoff-1.rst`` onwards give the sign-off command's figures for
+route-2, route-3, route-4 and route-7, which are worse than the flow's own: its
 parasitics are extracted afresh, and its first attempt also uncovered nets
 whose names clashed with cells. The DRC column of a sign-off row is the kit's
 deck (the DRC run of signoff-1 was stopped unfinished to free the cores for
 signoff-2); that of a flow row is the router's own count.
+
+``signoff.csv`` beside this file is written by ``signoff run
+signoff/tsa.toml --record`` and is committed as that run (signoff-4) wrote
+it.

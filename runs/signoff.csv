@@ -1,0 +1,15 @@
+name,figure,value
+tsa,bench_spectrum_cycles,256
+tsa,cell_area_um2,1.06306e+06
+tsa,core_area_um2,2.07718e+06
+tsa,die_area_um2,2.16735e+06
+tsa,excepted_endpoints,888
+tsa,exceptions,32
+tsa,hold_slack_ns,0.060638
+tsa,max_delays_ns,27.272
+tsa,period_ns,7.272
+tsa,power_mw,145.582
+tsa,setup_slack_ns,0.190393
+tsa,synth_cells,47159
+tsa,timed_endpoints,38686
+tsa,wire_length_um,2.21099e+06

@@ -10,46 +10,66 @@ at 137.5 MHz with six 256 x 32 SRAMs.
 
 ![Routed layout of the base revision](runs/layout.png)
 
-**Status: not signed off.** The base revision is routed and has a GDS. The
-sign-off run on it (signoff-2) leaves one setup endpoint 11 ps short, four
-SRAM read-data pins over their capacitance limit and a register-naming fault
-of the RTL comparison, and one Metal2 spacing marker in the kit's DRC. The RTL and flow
-already hold the fixes for the first two causes and for unknown scan outputs,
-and the layout built from them was not finished at this commit. Every open item stands in `signoff/pending`
-with its figure. The final revision with second-peak reporting is not built
-yet.
+**Status: base revision signed off (SIGNOFF PASS).** The base revision
+`tsa` is routed in its frozen outline and has a GDS (run route-7). The
+complete sign-off run on it, `signoff run signoff/tsa.toml --record` with
+every group, both modes, all corners, DRC and LVS (run signoff-4,
+`runs/signoff-4.rst`), ended with:
+
+```
+SIGNOFF PASS tsa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+The project's own checks (scan shift through every chain and the
+four-state reset simulation, both on the final netlist) pass. The final
+revision with second-peak reporting is not built yet.
+
+**RTL freeze.** The RTL is frozen at commit 2eecdab. Its base netlist after
+synthesis and scan replacement has 925,351.3 um² of standard cells, which
+is 51.98% of the core less the SRAMs in the die of 1803.06 x 1202.04 um
+(exactly 3:2), the smallest die in whole rows at 52%. `flow/floorplan.tcl`
+fixes that outline for every later netlist (doc/spec.rst section 9.7).
+Every later change to `rtl/` names its reason in its commit message.
 
 ## Targets and results
 
-The figures come from the sign-off command's run signoff-2
-(`runs/signoff-2.rst`) on the layout of run route-3, built from the RTL of
-commit 60c18b9, unless the source column names a placement run or the
-function checks (`signoff run --only lock,design,bench,coverage,mutants` at
-commit 2eecdab). Timing is with extracted parasitics and 5% OCV.
+The figures come from the complete sign-off run signoff-4 on the layout of
+run route-7 (flow at commit 2bfb1d5, RTL frozen at 2eecdab), unless the
+source column names another run. Timing is with extracted parasitics and 5%
+OCV, at the sign-off command's slow (max RC) and fast (min RC) corners.
 
-| Target                               | Specification              | Measured                          | Source          |
-|--------------------------------------|----------------------------|-----------------------------------|-----------------|
-| Setup, slow corner, both modes       | 0 ns or more               | -0.011 ns (1 endpoint, u_fine)    | signoff-2       |
-| Hold, every corner                   | 0 ns or more               | +0.001 ns                         | signoff-2       |
-| clk_core, clk_ddc                    | 7.272 ns, 12.5 ns          | as specified, 0.22/0.40 ns uncert.| signoff-2       |
-| Port budgets (s_axis, m_axis)        | 5.0 ns, 3.6 ns             | met, port skew 0.133 ns           | signoff-2       |
-| Running-maximum compare slack        | at least 1.5 ns placed     | 2.518 ns                          | place-5         |
-| Spectrum interval (throughput)       | at most 256 cycles         | 256 cycles                        | bench workload  |
-| Last bin to NCO running              | at most 21 cycles          | 20 cycles                         | RTL assertion   |
-| Utilization (plan's measure)         | 52%                        | 51.73% (sign-off's measure 64.9%) | place-5         |
-| Outline                              | exactly 3:2                | 1808.73 x 1205.82 um              | place-5         |
-| Planned size                         | about 31,000 cells         | 44,658 logic cells (FFT_WIDTH 11) | signoff-2       |
-| Static IR drop                       | 3% per rail                | 0.28% (3.4 mV)                    | signoff-2       |
-| Power, workload                      | ·                          | 145.6 mW                          | signoff-2       |
-| Slew, capacitance, fanout            | Liberty limits             | 4 SRAM read-data pins over        | signoff-2       |
-| DRC, LVS                             | clean                      | LVS clean, 1 Metal2 spacing marker| signoff-2       |
-| Coverage, lines and branches         | 90%                        | 99.6%, 99.3%                      | function checks |
-| Mutants, all and control             | 85%, 70%                   | 100%, 95% (30/30, 19/20)          | function checks |
+| Target                                | Specification              | Measured                           | Source                |
+|---------------------------------------|----------------------------|------------------------------------|-----------------------|
+| Setup, every corner, both modes       | 0 ns or more               | +0.190 ns (func, slow)             | signoff-4             |
+| Hold, every corner, both modes        | 0 ns or more               | +0.061 ns (func, fast)             | signoff-4             |
+| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns          | as specified, 0.22/0.40 ns uncert. | signoff-4             |
+| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns             | met, port skew 0.143 ns            | signoff-4             |
+| Running-maximum compare slack         | at least 1.5 ns placed     | 2.784 ns                           | place-6               |
+| Spectrum interval (throughput)        | at most 256 cycles         | 256 cycles                         | signoff-4 bench       |
+| Last bin to NCO running               | at most 21 cycles          | 20 cycles                          | RTL assertion         |
+| Utilization (plan's measure)          | 52% at freeze              | 51.98% (sign-off's 65.5%)          | place-6, signoff-4    |
+| Outline                               | exactly 3:2                | 1803.06 x 1202.04 um               | place-6 (frozen)      |
+| Planned size                          | about 31,000 cells         | 44,581 logic cells (FFT_WIDTH 11)  | signoff-4             |
+| Static IR drop                        | 3% per rail                | 0.29% (3.5 mV)                     | signoff-4             |
+| Power, workload                       | ·                          | 145.6 mW                           | signoff-4             |
+| Slew, capacitance, fanout             | Liberty limits             | no pin over its limit              | signoff-4             |
+| DRC, LVS                              | clean                      | 0 DRC markers, LVS clean           | signoff-4             |
+| Coverage, lines and branches          | 90%                        | 99.6%, 99.3%                       | signoff-4             |
+| Mutants, all and control              | 85%, 70%                   | 100%, 95%                          | signoff-4             |
+| Scan shift, every chain               | pattern through each chain | 9 chains, 9,341 flops              | route-7 (check-scan)  |
+| No unknown control output after reset | none                       | none, netlist and RTL              | route-7 (check-xprop) |
 
 The planned size of 31,000 cells was an estimate. Its area (840,000 um²) was
 close, but the count was not, and the specification corrects it (section 8).
+The locked limit `cells = 62000` misstates that planned size; the project
+lists it in `signoff/pending` (row `limits_cells`).
 Flat timing across a hierarchy does not apply, because the block is one flat
-level with no hardened partition.
+level with no hardened partition (doc/spec.rst section 3.4).
+
+The DRC run of the sign-off command treats each SRAM as a black box and does
+not check density (its own notes). The antennas at the SRAM edges, which it
+does not judge, were read once by a probe on route-5's GDS and showed no
+marker (runs/route-5.rst); that probe is not part of `make`.
 
 ## Layout of the repository
 
@@ -80,6 +100,8 @@ make place       # synthesis, scan replacement, floorplan, grid, placement
 make gds         # the back end to a routed GDS
 make views       # hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
 make signoff     # everything to the GDS, the sign-off run and the own checks
+make check-scan SCAN_DB=build/tsa/6_final.odb       # scan shift through every chain
+make check-xprop XPROP_NETLIST=build/tsa/6_final.v  # four-state reset simulation
 ```
 
 Build results go to `build/`, which is not part of the repository.
