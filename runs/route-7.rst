@@ -42,7 +42,12 @@ picture in the README is of this run.
 
 None left from this run: see signoff-4 for what sign-off found.
 
-3. Not checked
-==============
+3. Probes after the run
+=======================
 
-The strict antenna probe of route-5 was not repeated on this GDS.
+The antenna probe of route-5 (a run-time copy of the kit's antenna deck,
+edited as described in runs/route-5.rst, with four threads) read this GDS in
+19 minutes and reported no marker in any of its rules. ``make views`` wrote
+the hand-off views from this database, one OpenROAD session a corner (LEF,
+netlist, SDC, and Liberty and SPEF for the slow and fast corners); no check
+read them.

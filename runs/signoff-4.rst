@@ -77,9 +77,10 @@ One control mutant survives (98: ``bin_valid && !flush`` stuck at 1 in
 ``u_peak.product_valid``, rtl/tsa_peak.sv line 268). The mutant bars pass
 with it, and no test of the bench kills it; it is a listed weakness.
 
-4. Not checked
-==============
+4. Not checked by the command
+=============================
 
-The antennas at the SRAM edges (which the command does not judge) were not
-read on this GDS; the probe of route-5 found none there. The hand-off views
-(``make views``) were not written from this database.
+The antennas at the SRAM edges, which the command does not judge, were read
+by the project's probe on this GDS after the run and showed no marker
+(runs/route-7.rst). The hand-off views were written from this database
+after the run and were judged by nothing.

@@ -68,8 +68,13 @@ level with no hardened partition (doc/spec.rst section 3.4).
 
 The DRC run of the sign-off command treats each SRAM as a black box and does
 not check density (its own notes). The antennas at the SRAM edges, which it
-does not judge, were read once by a probe on route-5's GDS and showed no
-marker (runs/route-5.rst); that probe is not part of `make`.
+does not judge, were read by a probe on the GDS of route-5 and of route-7
+and showed no marker (runs/route-5.rst, runs/route-7.rst); that probe is
+not part of `make`. The hand-off views of route-7 (`make views`) are
+written one corner a session and are not judged by any check. The test
+command on a clean clone (commit 0902292) took 26 minutes, above the
+20-minute aim. One control mutant survives (runs/signoff-4.rst); the mutant
+bars pass with it.
 
 ## Layout of the repository
 
