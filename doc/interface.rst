@@ -82,7 +82,8 @@ follows the write in the stream.
 ==========
 
 Every record is one 64-bit word. Bits 63:60 give its type. Reserved bits are 0.
-Types 0 and 4 to 15 are not produced by the base revision.
+Type 4 is produced by the final revision only (4.4). Types 0 and 5 to 15 are
+not produced.
 
 4.1 Peak record (type 1)
 ------------------------
@@ -125,6 +126,30 @@ Bits        Field             Meaning
 15:0        data              register value
 ==========  ================  ==============================================================
 
+4.4 Second-peak record (type 4, final revision)
+-----------------------------------------------
+
+The second-peak record carries the strongest bin more than four bins from the
+main peak (specification, section 10). Its fields are placed as in the peak
+record.
+
+==========  ================  ==============================================================
+Bits        Field             Meaning
+==========  ================  ==============================================================
+63:60       type              4
+59:48       hop               hop number, low 12 bits, equal to the hop's peak record
+47:31       frequency         second-peak frequency F2, signed, 1/256 bin from bin 128
+30          flat              1 when the interpolation denominator was zero
+29          local             1 when the bin is a local maximum and was interpolated;
+                              0 when its offset is 0 because a neighbour is stronger
+28          ·                 reserved
+27:0        power             second-peak power P2, unsigned, 2W bits right-aligned
+==========  ================  ==============================================================
+
+The power field takes 22 to 28 bits for FFT_WIDTH 11 to 14, so every field
+fits at each allowed width. When ``local`` is 0, ``flat`` is 0 and the
+frequency is a whole bin.
+
 5. Contention and Ordering
 ==========================
 
@@ -148,9 +173,13 @@ reply against a full output FIFO       Two entries are reserved for replies. A r
                                        stalls, and ``s_axis_tready`` falls once the sample FIFO
                                        is full.
 peak and fine records against a        Both records of the hop are dropped, ``DROP_COUNT``
-full output FIFO                       increments and the hop number shows the gap.
+full output FIFO                       increments and the hop number shows the gap. In the final
+                                       revision the hop's second-peak record is dropped with
+                                       them, and a hop is admitted only with three entries free
+                                       outside the two reserved for replies.
 peak, fine and reply records           Each kind keeps its own order. The order between kinds is
-                                       free.
+                                       free, except that a hop's second-peak record (final
+                                       revision) always follows its peak record.
 ``s_axis`` transfer in the first       Not accepted. ``s_axis_tready`` stays low until the flush
 cycle after a reset ends               has ended, and the word is taken when it rises.
 ``m_axis_tready`` in the first cycle   ``m_axis_tvalid`` is low until a record is written, so no

@@ -556,22 +556,119 @@ review finding or a failing test) in its commit message.
 10. Final Revision
 ==================
 
-The final revision adds second-peak reporting to the peak search. It is not
-part of the base revision, and its record format awaits approval, so the rules
-below are planned, not built.
+The final revision adds second-peak reporting to the peak search. It differs
+from the base revision only in the peak search and the result formatter, and
+it keeps the base revision's ports, outline, pins and power grid. Its RTL is
+built from the base RTL and the patch in ``eco/``.
 
-The second peak is the strongest bin more than four bins from the main peak k0
-(circular distance, so bins k0 - 4 to k0 + 4 are excluded). It is always
-reported when the spectrum has such a bin, in a type 4 record after the main
-peak's handoff. When the second peak's bin is a local maximum (not smaller
-than either neighbour) it is interpolated as in 2.7. When it is not, because it
-lies on the slope of a stronger tone inside the excluded range, its offset is 0
-and a flag in the record marks it. The search keeps the maximum of each aligned
-group of 8 bins in the same one-cycle compare as the main maximum, takes the
-best group clear of k0 +/- 4 once k0 is known, and reads the bins of the partly
-excluded groups again from the idle spectrum bank.
+10.1 Second peak
+----------------
 
-The final revision's testbench will cover single tones in 1/8-bin steps across
-the band and two tones four to six bins apart, among them a main tone at bin
-100 with a tone of half its amplitude at bin 104, where the strongest bin
-outside the exclusion is 105 and is not a local maximum.
+A bin ranks above another when its power is greater, or when the powers are
+equal and it left the transform first. The main peak k0 is the highest-ranked
+bin, as in 2.6. The second peak k2 is the highest-ranked bin whose circular
+distance from k0 is more than four bins, so bins k0 - 4 to k0 + 4 (modulo 256)
+are excluded. The exclusion holds nine bins, so every spectrum has a second
+peak and every frame gives a second-peak record. A flat or zero spectrum gives
+the first bin to leave the transform outside the exclusion.
+
+10.2 Ranked list
+----------------
+
+The search keeps a list of the ten highest-ranked bins seen so far, each with
+its power and bin index, in rank order. In each bin's compare cycle the new
+bin is placed below every entry whose power is equal or greater, the entries
+below it move down by one, and the tenth entry is lost. A frame's first bin
+empties the list before it is placed. Entry 0 is the running maximum of 2.6.
+
+Because at most nine bins are excluded, the second peak is always among the
+ten entries. In the cycle after the last bin's compare, k2 is taken as the
+first of entries 1 to 9 that lies outside the exclusion, and is held with its
+power P2. The list is then free for the next frame, whose first bin may
+arrive in that same cycle. The per-bin cycle holds only the ten compares
+against the new power and the list update. The exclusion test takes a cycle
+of its own, once a frame.
+
+10.3 Interpolation
+------------------
+
+After the main peak's handoff, the neighbours ``k2 - 1`` and ``k2 + 1``
+(modulo 256) are read from the frame's spectrum bank, which no frame writes
+until the next frame's last bin, and their powers P2m and P2p are computed as
+in 2.6. A neighbour may lie inside the exclusion.
+
+- When P2 is at least P2m and at least P2p, k2 is a local maximum and is
+  interpolated as in 2.7 with P2, P2m and P2p in place of P0, Pm and Pp. The
+  offset then lies within half a bin, and a zero denominator gives offset 0
+  and the flat flag.
+- Otherwise k2 lies on the slope of a stronger tone inside the exclusion. Its
+  offset is 0, and the local-maximum flag of its record is 0.
+
+The second-peak frequency is ``F2 = (k2 - 128) * 256 + offset``, in the same
+17-bit format as F.
+
+10.4 Handoff
+------------
+
+The main peak's handoff is unchanged (3.2), so the NCO still runs on the new
+frequency within 21 cycles of the last bin. The second peak's steps follow on
+the same neighbour and division logic, from the cycle after the main peak's
+record.
+
+=====================================================  =========
+Step, counted from the cycle after the last compare    Cycle
+=====================================================  =========
+exclusion test, k2 and P2 held                         0
+main peak: neighbour reads, division, peak record      0 to 15
+read k2 - 1 and k2 + 1 from the spectrum bank          16 and 17
+division for the second peak                           22 to 30
+second-peak record                                     31
+=====================================================  =========
+
+The handoff ends 32 cycles after the last bin's compare, long before the next
+frame's last bin, so its reads always find the frame's spectrum bank idle.
+
+10.5 Records and order
+----------------------
+
+Each admitted frame gives three records: the peak record (type 1), the
+second-peak record (type 4, interface description 4.4) and the fine record
+(type 2). The admission rule of section 4 changes as follows.
+
+- A frame is admitted when its peak record is ready and the entries in use,
+  plus those promised to admitted frames, number at most three. Its peak
+  record is written and two entries are promised, one to its second-peak
+  record and one to its fine record.
+- Otherwise all three records of the frame are dropped and ``DROP_COUNT``
+  increments once.
+- Replies keep the two reserved entries, as before.
+
+Records of each type leave in hop order, and a frame's second-peak record
+follows its peak record. The order between second-peak and fine records, and
+between records and replies, is not specified.
+
+10.6 Flush and reset
+--------------------
+
+A flush or a core reset during the second peak's steps ends them, and the
+frame's second-peak record is suppressed together with its fine record, as
+for every frame in flight (6.2). A peak record already written to the output
+FIFO still leaves, so a frame can show a peak record alone after a flush.
+The ranked list needs no reset, because each frame's first bin empties it.
+
+10.7 Tests
+----------
+
+The final revision's testbench runs the base revision's cases with the
+second-peak records added, and also:
+
+- single tones in 1/8-bin steps across the band,
+- two tones four to six bins apart, among them a main tone at bin 100 with a
+  tone of half its amplitude at bin 104, where bin 105 is the second peak and
+  is not a local maximum,
+- a main peak near bin 0 with the exclusion reaching across bins 255 and 0,
+- a flat and a zero spectrum,
+- a flush during the second peak's steps,
+- ``m_axis_tready`` low with second-peak records in the output FIFO, and
+- the sustained workload, which must give one spectrum every 256 cycles and
+  no gap in the hop numbers.

@@ -1,6 +1,8 @@
 # Waikato-TSA base revision: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling basis for the synthesized size: twice the planned 31,000 cells,
+# since synthesis settings alone move the count by half
 cells = 62000
 
 [limits]
@@ -53,3 +55,10 @@ output_ns = [0.0, 3.6]
 [[goal]]
 figure = "bench_spectrum_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 1803.06 x 1202.04 um, the die at which the
+# base netlist is at 52%
+[[goal]]
+figure = "die_area_um2"
+min = 2166000
+max = 2169000
