@@ -13,7 +13,8 @@ Waikato-TSA Design Review
 The faults below were found in the plan by working concrete cases through it
 against the requirements. Each was shown with a failing case, and the plan and
 this specification were changed for it. Rows DR-1 to DR-11 were found before
-design work, rows SR-1 to SR-5 in a second pass over the plan. The last column names the
+design work, rows SR-1 to SR-5 in a second pass over the plan, and rows
+FR-1 to FR-5 in a review of the final revision's specification. The last column names the
 test or run that covers the fix. Bench runs are named by their ``+test=``
 argument, model checks by their function in tests/test_model.py.
 
@@ -81,10 +82,14 @@ argument, model checks by their function in tests/test_model.py.
        against the running maximum kept a wrong second peak for a third of
        single tones.
      - serious
-     - Group maxima of 8 bins in the same compare cycle, then the best group
-       clear of the main peak, with the partly excluded groups read again.
-     - Final revision bench, single tones in 1/8-bin steps and two tones
-       (not built yet).
+     - The plan kept group maxima of 8 bins (32 entries of 25 bits) and read
+       the partly excluded groups again. The final revision keeps a ranked
+       list of the ten strongest bins instead (10 entries of 31 bits), which
+       is exact because the exclusion holds nine bins, and needs no re-read
+       (specification 10.2).
+     - Model check of the ranked list against the definition; final revision
+       bench runs ``second`` (single tones in 1/8-bin steps, two tones) and
+       ``tones``.
    * - DR-8
      - The plan's 52% and the sign-off command's utilization differ by about
        7 points in the same outline.
@@ -150,8 +155,47 @@ argument, model checks by their function in tests/test_model.py.
      - The strongest bin more than four bins away is always reported, with
        offset 0 and a flag when it is not a local maximum (specification 10).
        The record format awaits approval with the final revision.
-     - Final revision bench, two tones four to six bins apart (not built
-       yet).
+     - Final revision bench run ``second`` (main tone at bin 100, half
+       amplitude at bin 104); model check of the same case.
+   * - FR-1
+     - Final revision: a flush after a hop's peak record suppresses its
+       second-peak and fine records. If their promised entries stayed
+       promised, two such flushes would leave four entries promised, and every
+       later hop would be dropped until a core reset.
+     - serious
+     - A flush withdraws the promises of every suppressed record
+       (specification 6.2, 10.6).
+     - Final revision bench run ``ddc_reset`` (flushes across the handoff,
+       then ``m_axis_tready`` low for three hops).
+   * - FR-2
+     - The rule that a peak record already in the output FIFO still leaves was
+       also stated for a core reset, which empties the FIFO.
+     - minor
+     - The rule applies to a flush. A core reset empties the FIFO
+       (specification 10.6).
+     - Final revision bench run ``core_reset``.
+   * - FR-3
+     - Two tones at bins 100 and 104 with no stated relative phase: with a
+       narrower window at 180 degrees, bin 105 becomes a local maximum.
+     - minor
+     - The case fixes the second tone 90 degrees ahead at a frame's first
+       sample. With the window of 2.3 every phase gives bin 105, not a local
+       maximum (specification 10.7).
+     - Model check and final revision bench run ``second``.
+   * - FR-4
+     - The handoff table gave the second division nine cycles and left out
+       the neighbour powers and the numerator step.
+     - minor
+     - Table corrected: reads 16 to 19, powers 20 and 21, numerator 22,
+       division 23 to 30, record 31 (specification 10.4).
+     - Final revision bench, every run (record timing against the model).
+   * - FR-5
+     - With frames back to back, the next frame's first bin empties the list
+       at the end of cycle 0, while the main peak still needs k0 and P0 up to
+       cycle 15.
+     - minor
+     - k0 and P0 are held in cycle 0 with k2 and P2 (specification 10.4).
+     - Final revision bench run ``pingpong``.
 
 2. Figures Recomputed
 =====================

@@ -402,7 +402,8 @@ the same handshake once the core leaves reset.
 On a flush the core clears its sample count, discards every frame in flight
 (in the window store, the transform, the peak search and the fine stage),
 suppresses every record of those frames not yet written to the output FIFO,
-and invalidates the settle reference. Words still in the sample FIFO,
+and invalidates the settle reference. Entries of the output FIFO promised to
+suppressed records are withdrawn. Words still in the sample FIFO,
 configuration words among them, are discarded.
 
 6.3 Reset of one domain alone
@@ -463,6 +464,19 @@ across the band, and the coarse frequency lies within 13/256 bin of the tone.
 The planned size is corrected to about 45,000 logic cells and 810,000 um² of
 logic before scan replacement. The estimate of 31,000 missed the cell count,
 not the area, which lies within 4% of the plan's 840,000 um².
+
+The sign-off size check takes twice the planned 31,000 cells (62,000) as the
+basis of its ceiling, because synthesis settings alone move the count by
+half, and allows 1.5 times that basis. The bound and the corrected size are
+compared below (run signoff-4).
+
+=============================  ==============  ==============================
+Figure                         Cells           Basis
+=============================  ==============  ==============================
+planned size, as corrected     about 45,000    logic cells, W = 11
+synthesized netlist            47,159          all cells after mapping
+size check's bound             93,000          1.5 x 62,000
+=============================  ==============  ==============================
 
 9. Physical Plan
 ================
@@ -616,14 +630,19 @@ the same neighbour and division logic, from the cycle after the main peak's
 record.
 
 =====================================================  =========
-Step, counted from the cycle after the last compare    Cycle
+Step, counted from the cycle after the last compare    Cycles
 =====================================================  =========
-exclusion test, k2 and P2 held                         0
+exclusion test, k0, P0, k2 and P2 held                 0
 main peak: neighbour reads, division, peak record      0 to 15
-read k2 - 1 and k2 + 1 from the spectrum bank          16 and 17
-division for the second peak                           22 to 30
+read k2 - 1 and k2 + 1 from the spectrum bank          16 to 19
+neighbour powers                                       20 and 21
+numerator and denominator                              22
+division, 8 fraction bits                              23 to 30
 second-peak record                                     31
 =====================================================  =========
+
+The main peak's bin and power are held in cycle 0 as well, because the next
+frame's first bin may empty the list at the end of that cycle.
 
 The handoff ends 32 cycles after the last bin's compare, long before the next
 frame's last bin, so its reads always find the frame's spectrum bank idle.
@@ -650,11 +669,14 @@ between records and replies, is not specified.
 10.6 Flush and reset
 --------------------
 
-A flush or a core reset during the second peak's steps ends them, and the
-frame's second-peak record is suppressed together with its fine record, as
-for every frame in flight (6.2). A peak record already written to the output
-FIFO still leaves, so a frame can show a peak record alone after a flush.
-The ranked list needs no reset, because each frame's first bin empties it.
+A flush during the second peak's steps ends them, and the frame's
+second-peak record is suppressed together with its fine record, as for every
+frame in flight (6.2). The entries promised to suppressed records are
+withdrawn at the flush, so a flush never leaves the output FIFO with less
+room. A peak record already written to the output FIFO still leaves, so a
+frame can show a peak record alone after a flush. A core reset empties the
+output FIFO and ends the steps as well. The ranked list needs no reset,
+because each frame's first bin empties it.
 
 10.7 Tests
 ----------
@@ -664,11 +686,12 @@ second-peak records added, and also:
 
 - single tones in 1/8-bin steps across the band,
 - two tones four to six bins apart, among them a main tone at bin 100 with a
-  tone of half its amplitude at bin 104, where bin 105 is the second peak and
-  is not a local maximum,
+  tone of half its amplitude at bin 104, 90 degrees ahead of it at a frame's
+  first sample, where bin 105 is the second peak and is not a local maximum,
 - a main peak near bin 0 with the exclusion reaching across bins 255 and 0,
 - a flat and a zero spectrum,
-- a flush during the second peak's steps,
+- a flush during the second peak's steps, and two such flushes followed by
+  ``m_axis_tready`` low for three hops, which must still admit two hops,
 - ``m_axis_tready`` low with second-peak records in the output FIFO, and
 - the sustained workload, which must give one spectrum every 256 cycles and
   no gap in the hop numbers.
