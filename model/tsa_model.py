@@ -30,9 +30,16 @@ MAGNITUDE_FIELD = 26
 
 HOP_MASK = (1 << HOP_FIELD) - 1
 
-RECORD_PEAK  = 1
-RECORD_FINE  = 2
-RECORD_REPLY = 3
+REVISIONS = ("base", "final")
+
+# Second peak (final revision)
+EXCLUSION      = 4
+RANKED_ENTRIES = 10
+
+RECORD_PEAK   = 1
+RECORD_FINE   = 2
+RECORD_REPLY  = 3
+RECORD_SECOND = 4
 
 RECORD_MASK = (1 << 64) - 1
 
@@ -258,16 +265,29 @@ def peak_search(slots, width):
         if p > best_power:
             best_slot, best_power = j, p
 
-    # Spectrum bank at natural index
+    spectrum = spectrum_bank(slots)
+    k0 = bitrev8(best_slot)
+    pm, pp = neighbour_powers(spectrum, k0)
+    fit = interpolate(best_power, pm, pp)
+    return dict(k0=k0, p0=best_power, pm=pm, pp=pp, **fit,
+                freq=(k0 - 128) * 256 + fit["offset"])
+
+
+def spectrum_bank(slots):
     spectrum = [None] * FFT_LENGTH
     for j, value in enumerate(slots):
         spectrum[bitrev8(j)] = value
+    return spectrum
 
-    k0 = bitrev8(best_slot)
-    pm = power(*spectrum[(k0 - 1) % FFT_LENGTH])
-    pp = power(*spectrum[(k0 + 1) % FFT_LENGTH])
-    numerator   = pp - pm
-    denominator = 2 * (2 * best_power - pm - pp)
+
+def neighbour_powers(spectrum, k):
+    return (power(*spectrum[(k - 1) % FFT_LENGTH]),
+            power(*spectrum[(k + 1) % FFT_LENGTH]))
+
+
+def interpolate(centre, lower, upper):
+    numerator   = upper - lower
+    denominator = 2 * (2 * centre - lower - upper)
 
     if denominator == 0:
         offset = 0
@@ -277,8 +297,71 @@ def peak_search(slots, width):
         offset = -q if numerator < 0 else q
         flat   = 0
 
-    return dict(k0=k0, p0=best_power, pm=pm, pp=pp, n=numerator, d=denominator,
-                offset=offset, freq=(k0 - 128) * 256 + offset, flat=flat)
+    return dict(n=numerator, d=denominator, offset=offset, flat=flat)
+
+
+# ----------------------------------------------------------------------------
+# Second peak (final revision)
+# ----------------------------------------------------------------------------
+
+def circular_distance(a, b):
+    step = (a - b) % FFT_LENGTH
+    return min(step, FFT_LENGTH - step)
+
+
+def ranked_list(powers):
+    """The ten-entry list after the last compare, as (power, slot) pairs in
+    rank order, for powers given in slot order."""
+    entries = []
+    for slot, value in enumerate(powers):
+        if slot == 0:
+            entries = []
+        position = sum(1 for entry in entries if entry[0] >= value)
+        entries.insert(position, (value, slot))
+        del entries[RANKED_ENTRIES:]
+    return entries
+
+
+def list_choice(entries):
+    """Entry index of the second peak: the first of entries 1 to 9 outside
+    the exclusion around entry 0."""
+    k0 = bitrev8(entries[0][1])
+    for index in range(1, len(entries)):
+        if circular_distance(bitrev8(entries[index][1]), k0) > EXCLUSION:
+            return index
+    raise AssertionError("no ranked entry lies outside the exclusion")
+
+
+def ranked_choice(powers):
+    """Slot of the second peak from the full ranking by power, then slot."""
+    order = sorted(range(len(powers)), key=lambda slot: (-powers[slot], slot))
+    k0 = bitrev8(order[0])
+    return next(slot for slot in order[1:]
+                if circular_distance(bitrev8(slot), k0) > EXCLUSION)
+
+
+def second_search(slots):
+    powers  = [power(*value) for value in slots]
+    entries = ranked_list(powers)
+    entry   = list_choice(entries)
+    slot    = entries[entry][1]
+
+    # The list must agree with the plain ranking on every frame.
+    if slot != ranked_choice(powers):
+        raise AssertionError(f"ranked list chose slot {slot}, ranking slot {ranked_choice(powers)}")
+
+    spectrum = spectrum_bank(slots)
+    k2 = bitrev8(slot)
+    p2 = powers[slot]
+    lower, upper = neighbour_powers(spectrum, k2)
+    local = int(p2 >= lower and p2 >= upper)
+    if local:
+        fit = interpolate(p2, lower, upper)
+    else:
+        fit = dict(n=0, d=0, offset=0, flat=0)
+
+    return dict(k=k2, power=p2, lower=lower, upper=upper, local=local, entry=entry,
+                **fit, freq=(k2 - 128) * 256 + fit["offset"])
 
 
 # ----------------------------------------------------------------------------
@@ -369,14 +452,25 @@ def _field(value, bits, name):
     return value
 
 
-def peak_record(hop, freq, flat, power):
+def _spectral_record(kind, hop, freq, flat, power):
     if not fits(freq, FREQ_FIELD):
         raise ValueError(f"frequency {freq} does not fit {FREQ_FIELD} bits")
-    return ((RECORD_PEAK << 60)
+    return ((kind << 60)
             | ((hop & HOP_MASK) << 48)
             | ((freq & ((1 << FREQ_FIELD) - 1)) << 31)
             | (_field(flat, 1, "flat") << 30)
             | _field(power, POWER_FIELD, "power"))
+
+
+def peak_record(hop, freq, flat, power):
+    return _spectral_record(RECORD_PEAK, hop, freq, flat, power)
+
+
+def second_record(hop, freq, flat, local, power):
+    if flat and not local:
+        raise ValueError("flat second peak that is not a local maximum")
+    return (_spectral_record(RECORD_SECOND, hop, freq, flat, power)
+            | (_field(local, 1, "local") << 29))
 
 
 def fine_record(hop, phase, settled, reference, magnitude):
@@ -397,13 +491,16 @@ def reply_record(addr, data):
 def decode(record):
     record &= RECORD_MASK
     kind = record >> 60
-    if kind == RECORD_PEAK:
-        return dict(type=kind,
-                    hop=(record >> 48) & HOP_MASK,
-                    freq=signed(record >> 31, FREQ_FIELD),
-                    flat=(record >> 30) & 1,
-                    power=record & ((1 << POWER_FIELD) - 1),
-                    reserved=(record >> 28) & 0x3)
+    if kind in (RECORD_PEAK, RECORD_SECOND):
+        fields = dict(type=kind,
+                      hop=(record >> 48) & HOP_MASK,
+                      freq=signed(record >> 31, FREQ_FIELD),
+                      flat=(record >> 30) & 1,
+                      power=record & ((1 << POWER_FIELD) - 1),
+                      reserved=(record >> 28) & 0x3)
+        if kind == RECORD_SECOND:
+            fields.update(local=(record >> 29) & 1, reserved=(record >> 28) & 1)
+        return fields
     if kind == RECORD_FINE:
         return dict(type=kind,
                     hop=(record >> 48) & HOP_MASK,
@@ -424,13 +521,15 @@ def decode(record):
 # Frame
 # ----------------------------------------------------------------------------
 
-def analyze(samples, width):
+def analyze(samples, width, revision="base"):
     windowed     = window_frame(samples, width)
     slots, wraps = fft(windowed, width)
     peak         = peak_search(slots, width)
     result       = fine(samples, peak["freq"])
     result.update(peak)
     result["wraps"] = wraps
+    if revision == "final":
+        result["second"] = second_search(slots)
     return result
 
 
@@ -440,16 +539,20 @@ def analyze(samples, width):
 
 class Tsa:
 
-    def __init__(self, width=12):
+    def __init__(self, width=12, revision="base"):
         if width not in WIDTHS:
             raise ValueError(f"FFT_WIDTH {width} outside {WIDTHS.start} to {WIDTHS.stop - 1}")
-        self.width = width
-        self.peak_records  = []
-        self.fine_records  = []
-        self.reply_records = []
-        self.reply_masks   = []
-        self.frames        = []
-        self.wraps         = 0
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision!r} is not one of {REVISIONS}")
+        self.width    = width
+        self.revision = revision
+        self.peak_records   = []
+        self.second_records = []
+        self.fine_records   = []
+        self.reply_records  = []
+        self.reply_masks    = []
+        self.frames         = []
+        self.wraps          = 0
         self._reset_core()
 
     def _reset_core(self):
@@ -513,7 +616,7 @@ class Tsa:
         phase_tol = self.registers[ADDRESS_PHASE_TOL]
         self.frames_started += 1
 
-        result = analyze(list(self.samples), self.width)
+        result = analyze(list(self.samples), self.width, self.revision)
         result.update(settle(result["phase"], result["freq"], self.reference,
                              freq_tol, phase_tol))
         result.update(hop=hop, freq_tol=freq_tol, phase_tol=phase_tol,
@@ -522,6 +625,10 @@ class Tsa:
         self.wraps += result["wraps"]
 
         self.peak_records.append(peak_record(hop, result["freq"], result["flat"], result["p0"]))
+        if self.revision == "final":
+            second = result["second"]
+            self.second_records.append(second_record(hop, second["freq"], second["flat"],
+                                                     second["local"], second["power"]))
         self.fine_records.append(fine_record(hop, result["phase"], result["settled"],
                                              result["reference"], result["magnitude"]))
         self.frames.append(result)

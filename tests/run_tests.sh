@@ -30,14 +30,22 @@ step() {
 # Model and vectors
 # ----------------------------------------------------------------------------
 
-# The committed vectors must be what the generator writes from the model.
+# The committed vectors must be what the generator writes from the model, for
+# both revisions (the final ones in the folder final). The final revision runs
+# every base case on the same stimulus.
 cases_current() {
     rm -rf build/tests/cases
     python3 tests/gen_cases.py --out build/tests/cases || return 1
+    python3 tests/gen_cases.py --revision final --out build/tests/cases/final || return 1
     local name
     for name in build/tests/cases/*/; do
         name=$(basename "$name")
         diff -r "build/tests/cases/$name" "tests/cases/$name" || return 1
+    done
+    for name in build/tests/cases/*/script.hex; do
+        name=$(basename "$(dirname "$name")")
+        diff <(tail -n +2 "tests/cases/$name/script.hex") \
+             <(tail -n +2 "tests/cases/final/$name/script.hex") || return 1
     done
 }
 

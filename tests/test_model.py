@@ -463,3 +463,258 @@ def test_hop_number_wraps():
     feed(block, [(0, 0)] * 160)
     assert [tsa.decode(record)["hop"] for record in block.peak_records] == [4095, 0]
     assert read_reply(block, 0x04)["data"] == 4097
+
+
+# ----------------------------------------------------------------------------
+# Second peak (final revision)
+# ----------------------------------------------------------------------------
+
+WRAP_BINS = [0, 1, 2, 3, 4, 251, 252, 253, 254, 255]
+
+
+def slots_of(samples, width):
+    return tsa.fft(tsa.window_frame(samples, width), width)[0]
+
+
+def ranking(slots):
+    powers = [re * re + im * im for re, im in slots]
+    return sorted(range(tsa.FFT_LENGTH), key=lambda slot: (-powers[slot], slot))
+
+
+def excluded(k, k0):
+    return (k - k0) % 256 <= 4 or (k0 - k) % 256 <= 4
+
+
+def expected_second(slots):
+    # Plain definition: the best-ranked bin more than four bins from the best
+    order = ranking(slots)
+    k0 = tsa.bitrev8(order[0])
+    return next(tsa.bitrev8(slot) for slot in order if not excluded(tsa.bitrev8(slot), k0))
+
+
+def tone_pair(main_bin, other_bin, ratio, phase, amplitude=0.6 * FULL_SCALE):
+    first  = tone(main_bin - 128, 128, amplitude=amplitude, phase=0.3)
+    second = tone(other_bin - 128, 128, amplitude=amplitude * ratio, phase=phase)
+    return [(a + c, b + d) for (a, b), (c, d) in zip(first, second)]
+
+
+def check_second(slots, width):
+    """Second peak of a spectrum with the properties every frame must have."""
+    peak   = tsa.peak_search(slots, width)
+    second = tsa.second_search(slots)
+    bins   = tsa.spectrum_bank(slots)
+    k2     = second["k"]
+
+    assert k2 == expected_second(slots)
+    assert not excluded(k2, peak["k0"])
+    assert 1 <= second["entry"] <= 9
+    assert second["power"] == tsa.power(*bins[k2]) <= peak["p0"]
+    assert second["lower"] == tsa.power(*bins[(k2 - 1) % 256])
+    assert second["upper"] == tsa.power(*bins[(k2 + 1) % 256])
+    assert second["local"] == int(second["power"] >= max(second["lower"], second["upper"]))
+    if second["local"]:
+        assert abs(second["offset"]) <= 128
+        assert second["flat"] == int(second["d"] == 0)
+    else:
+        assert second["offset"] == 0 and second["flat"] == 0
+    assert second["freq"] == (k2 - 128) * 256 + second["offset"]
+    return peak, second
+
+
+def equal_power_vector(rng):
+    return rng.choice([(5, 0), (0, 5), (-5, 0), (0, -5), (3, 4), (4, -3), (-3, 4), (-4, -3)])
+
+
+def crowded_levels(rng):
+    # distinct, eight tied below the main bin, all nine tied
+    return [sorted(rng.sample(range(20, 60), 9), reverse=True), [41] + [40] * 8, [40] * 9]
+
+
+def crowded_spectrum(rng, k0, levels, tie_outside):
+    """Nine strong bins around k0 and three weaker ones outside. With all nine
+    tied, the main bin is whichever of them leaves the transform first."""
+    slot_of = {k: j for j, k in enumerate(bin_order())}
+    slots = [(rng.randint(-3, 3), rng.randint(-3, 3)) for _ in range(256)]
+    for distance, level in zip((0, -1, 1, -2, 2, -3, 3, -4, 4), levels):
+        slots[slot_of[(k0 + distance) % 256]] = (level, 0)
+    outside = min(levels) - (0 if tie_outside else 1)
+    for k in rng.sample([k for k in range(256) if not excluded(k, k0)], 3):
+        slots[slot_of[k]] = (outside, 0)
+    return slots
+
+
+def adversarial_spectra():
+    rng = random.Random(41)
+    spectra = []
+
+    # ties everywhere
+    spectra.append([(0, 0)] * 256)
+    for _ in range(20):
+        spectra.append([equal_power_vector(rng) for _ in range(256)])
+    for _ in range(40):
+        spectra.append([rng.choice([(0, 0), (1, 0), (0, -1), (3, 4), (5, 0)]) for _ in range(256)])
+
+    # nine strong bins in the exclusion, also across bins 255 and 0
+    for k0 in WRAP_BINS + rng.sample(range(5, 251), 10):
+        for levels in crowded_levels(rng):
+            for tie_outside in (False, True):
+                spectra.append(crowded_spectrum(rng, k0, levels, tie_outside))
+    return spectra
+
+
+def random_spectra(count):
+    rng = random.Random(43)
+    for _ in range(count):
+        level = rng.choice([1, 2, 7, 100, 1023])
+        yield [(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(256)]
+
+
+def test_ranked_list_matches_ranking():
+    entries_used = set()
+    for slots in adversarial_spectra() + list(random_spectra(2000)):
+        powers = [tsa.power(*value) for value in slots]
+        assert [slot for _, slot in tsa.ranked_list(powers)] == ranking(slots)[:10]
+        peak, second = check_second(slots, 11)
+        assert tsa.bitrev8(tsa.ranked_list(powers)[0][1]) == peak["k0"]
+        entries_used.add(second["entry"])
+
+    # The crowded spectra must reach the last entry of the list.
+    assert 9 in entries_used
+
+
+def test_crowded_exclusion_takes_last_entry():
+    rng = random.Random(47)
+    for k0 in WRAP_BINS:
+        for levels in crowded_levels(rng)[:2]:
+            slots  = crowded_spectrum(rng, k0, levels, tie_outside=False)
+            second = tsa.second_search(slots)
+            assert second["entry"] == 9
+            assert tsa.circular_distance(second["k"], k0) > 4
+
+
+@pytest.mark.parametrize("width", tsa.WIDTHS)
+def test_single_tones_second_peak(width):
+    # Every tone position in 1/8-bin steps across the band. The window's
+    # sidelobes stand about 30 dB down, so the second peak must too.
+    rng = random.Random(200 + width)
+    entries = {}
+    for step in range(256 * 8):
+        k = step / 8
+        samples = tone(k - 128, 128, phase=rng.uniform(0, 2 * math.pi))
+        peak, second = check_second(slots_of(samples, width), width)
+
+        assert peak["k0"] in (math.floor(k), math.ceil(k) % 256), f"tone at bin {k}"
+        assert second["power"] * 512 < peak["p0"], f"tone at bin {k}"
+        entries[second["entry"]] = entries.get(second["entry"], 0) + 1
+
+    print(f"\nW={width}: 2048 tones, second peak taken from entries {sorted(entries.items())}")
+
+
+@pytest.mark.parametrize("width", tsa.WIDTHS)
+def test_main_tone_with_half_tone_four_bins_up(width):
+    # Bin 104 lies inside the exclusion, so bin 105 on its upper slope is the
+    # second peak and is not a local maximum.
+    for phase in range(8):
+        slots = slots_of(tone_pair(100, 104, 0.5, phase * math.pi / 4), width)
+        peak, second = check_second(slots, width)
+        assert peak["k0"] == 100
+        assert (second["k"], second["local"], second["flat"]) == (105, 0, 0)
+        assert second["freq"] == (105 - 128) * 256
+
+
+@pytest.mark.parametrize("width", tsa.WIDTHS)
+def test_two_tones_four_to_six_bins_apart(width):
+    for main in (100, 30, 253, 2):
+        for spacing in (4, 5, 6, -4, -5, -6):
+            other = (main + spacing) % 256
+            for phase in range(4):
+                slots = slots_of(tone_pair(main, other, 0.5, phase * math.pi / 2), width)
+                peak, second = check_second(slots, width)
+                label = f"tones at {main} and {other}, phase {phase}"
+                assert peak["k0"] == main, label
+                if abs(spacing) == 4:
+                    slope = (main + 5 * (1 if spacing > 0 else -1)) % 256
+                    assert (second["k"], second["local"]) == (slope, 0), label
+                else:
+                    assert (second["k"], second["local"]) == (other, 1), label
+                    assert abs(tsa.signed(second["freq"] - (other - 128) * 256, 17)) <= 64, label
+
+
+@pytest.mark.parametrize("width", tsa.WIDTHS)
+def test_flat_and_zero_second_peak(width):
+    # The first bin out is bin 0, so the first bin outside its exclusion is
+    # bin 128 in slot 1, a local maximum with a zero denominator.
+    rng = random.Random(width)
+    zero = slots_of([(0, 0)] * 128, width)
+    flat = [equal_power_vector(rng) for _ in range(256)]
+    for slots, level in ((zero, 0), (flat, 25)):
+        peak, second = check_second(slots, width)
+        assert peak["k0"] == 0
+        assert (second["k"], second["power"], second["local"], second["flat"], second["freq"]) == (
+            128, level, 1, 1, 0)
+
+    impulse = [(0, 0)] * 128
+    impulse[0] = (-32768, -32768)
+    slots = slots_of(impulse, width)
+    assert len({tsa.power(*value) for value in slots}) == 1
+    peak, second = check_second(slots, width)
+    assert (second["k"], second["local"], second["flat"]) == (128, 1, 1)
+    assert second["power"] > 0
+
+
+@pytest.mark.parametrize("width", tsa.WIDTHS)
+def test_second_record_fields(width):
+    for samples in full_scale_inputs():
+        second = tsa.second_search(slots_of(samples, width))
+        assert second["power"] < 1 << (2 * width)
+        record = tsa.second_record(4095, second["freq"], second["flat"], second["local"],
+                                   second["power"])
+        assert tsa.decode(record) == dict(type=4, hop=4095, freq=second["freq"], flat=second["flat"],
+                                          local=second["local"], power=second["power"], reserved=0)
+
+    # widest power of the width, extreme frequencies
+    largest = 2 * (1 << (width - 1)) ** 2
+    for freq in (-32896, 32640):
+        record = tsa.second_record(0, freq, 1, 1, largest)
+        assert (record >> (2 * width)) & ((1 << (28 - 2 * width)) - 1) == 0
+        assert tsa.decode(record)["freq"] == freq and tsa.decode(record)["power"] == largest
+
+
+def test_second_record_layout():
+    assert tsa.second_record(0x123, -1, 1, 1, 0xABCDEF) == 0x4123_FFFF_E0AB_CDEF
+    assert tsa.second_record(0x123, -1, 0, 0, 0xABCDEF) == 0x4123_FFFF_80AB_CDEF
+    assert tsa.second_record(0xABC, 0x7F80, 0, 1, 1) == (4 << 60) | (0xABC << 48) | (0x7F80 << 31) | (1 << 29) | 1
+    assert tsa.decode(0x4123_FFFF_E0AB_CDEF) == dict(type=4, hop=0x123, freq=-1, flat=1, local=1,
+                                                     power=0xABCDEF, reserved=0)
+    assert tsa.decode(0x4000_0000_1000_0000)["reserved"] == 1
+
+    with pytest.raises(ValueError):
+        tsa.second_record(0, 0, 0, 0, 1 << 28)
+    with pytest.raises(ValueError):
+        tsa.second_record(0, 0, 1, 0, 0)
+
+
+def test_final_revision_stream():
+    base  = tsa.Tsa(12)
+    final = tsa.Tsa(12, revision="final")
+    final.frames_started = 4094
+    base.frames_started  = 4094
+    samples = tone(-77.3, 600) + tone_pair(100, 104, 0.5, 1.0) * 2
+    for block in (base, final):
+        feed(block, samples[:300])
+        block.flush(core_reset=False)
+        feed(block, samples[300:])
+
+    assert base.second_records == []
+    assert (base.peak_records, base.fine_records) == (final.peak_records, final.fine_records)
+    assert len(final.second_records) == len(final.peak_records) == 20
+    for peak, second, frame in zip(final.peak_records, final.second_records, final.frames):
+        fields = tsa.decode(second)
+        assert fields["type"] == 4
+        assert fields["hop"] == tsa.decode(peak)["hop"]
+        assert fields["freq"] == frame["second"]["freq"]
+        assert fields["local"] == frame["second"]["local"]
+    assert tsa.decode(final.second_records[2])["hop"] == 0
+
+    with pytest.raises(ValueError):
+        tsa.Tsa(12, revision="eco")
