@@ -773,7 +773,6 @@ def case_second():
     case.sample(-FULL_SCALE - 1, -FULL_SCALE - 1)
     case.constant(0, 0, FRAME - 1)
     flat_frame = len(case.frames) - 1
-    case.constant(0, 0, FRAME)
 
     for index, stimulus in pure:
         frame  = case.frames[index]

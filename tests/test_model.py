@@ -513,8 +513,11 @@ def check_second(slots, width):
     assert second["upper"] == tsa.power(*bins[(k2 + 1) % 256])
     assert second["local"] == int(second["power"] >= max(second["lower"], second["upper"]))
     if second["local"]:
-        assert abs(second["offset"]) <= 128
-        assert second["flat"] == int(second["d"] == 0)
+        numerator   = second["upper"] - second["lower"]
+        denominator = 2 * (2 * second["power"] - second["lower"] - second["upper"])
+        share = abs(numerator) * 256 // denominator if denominator else 0
+        assert second["offset"] == (-share if numerator < 0 else share) and abs(share) <= 128
+        assert second["flat"] == int(denominator == 0)
     else:
         assert second["offset"] == 0 and second["flat"] == 0
     assert second["freq"] == (k2 - 128) * 256 + second["offset"]
