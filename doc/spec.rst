@@ -330,8 +330,9 @@ pin edge. Address and write data have more than 4 ns of slack and may pass
 through the bank multiplexers. Every other path has about 5.5 ns of logic.
 The window, twiddle and demodulation multipliers are pipelined in at least two
 stages. The running-maximum compare and update takes one cycle per bin and
-keeps at least 1.5 ns of placed slack, because the final revision adds its
-exclusion test to the same cycle.
+keeps at least 1.5 ns of placed slack. In the final revision the same cycle
+holds the ranked list's ten compares and update (10.2), and the exclusion
+test has a cycle of its own.
 
 3.4 Levels
 ----------
