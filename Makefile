@@ -215,6 +215,130 @@ check-xprop: $(XPROP_NETLIST)
 	@grep -m 1 "power-up, both  *m_axis_tvalid  *x" $(CHECKS)/check_xprop_case.log || { tail $(CHECKS)/check_xprop_case.log; exit 1; }
 
 # ============================================================================
+# Final revision
+# ============================================================================
+
+# The final revision is the base RTL and bench with eco/tsa_final.patch,
+# applied to a copy. Synthesis, scan replacement, floorplan and grid are the
+# base scripts, so the outline, pins and grid are the base's. Placement and
+# the back end run the base scripts under the final revision's settings
+# (eco/flow/stage.tcl), and a repair stage on the sign-off extraction
+# follows the filled database.
+FINAL      := build/tsa_final
+FINAL_SRC  := $(FINAL)/src
+FINAL_JSON := $(FINAL)/design.json
+FINAL_LOGS := $(FINAL)/logs
+OVERLAY    := eco/flow/stage.tcl eco/flow/settings.tcl eco/flow/rc.tcl
+FINAL_RUN  := env RUN_DIR=$(FINAL) DESIGN_JSON=$(FINAL_JSON)
+
+.PHONY: eco final-synth final-place final-stitch final-cts final-route final-finish final-repair final-gds
+
+eco:          $(FINAL_JSON)
+final-synth:  $(FINAL)/1_synth.v
+final-place:  $(FINAL)/5_place.odb
+final-stitch: $(FINAL)/5_1_stitch.odb
+final-cts:    $(FINAL)/5_3_hold.odb
+final-route:  $(FINAL)/5_4_route.odb
+final-finish: $(FINAL)/6_final.odb
+final-repair: $(FINAL)/6_1_eco.odb
+final-gds:    $(FINAL)/6_1_eco.gds
+
+$(FINAL)/%.digest: $$(INPUTS_final_$$*) FORCE
+	@mkdir -p $(FINAL_LOGS)
+	@sha256sum $(INPUTS_final_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define final_stage
+	@echo "== final $(1)"
+	@$(2) > $(FINAL_LOGS)/$(1).log 2>&1 || { tail -30 $(FINAL_LOGS)/$(1).log; exit 1; }
+endef
+
+# The patch must apply exactly: an offset or fuzz stops the build as well as
+# a rejected hunk.
+INPUTS_final_eco := $(RTL) tb/tsa_tb.sv design.json eco/tsa_final.patch eco/design.py
+
+$(FINAL_JSON): $(FINAL)/eco.digest
+	@echo "== final eco patch"
+	@rm -rf $(FINAL_SRC) && mkdir -p $(FINAL_SRC)
+	@cp -r rtl tb $(FINAL_SRC)/
+	@patch -d $(FINAL_SRC) -p1 -F0 --no-backup-if-mismatch < eco/tsa_final.patch \
+	    > $(FINAL_LOGS)/patch.log 2>&1 || { cat $(FINAL_LOGS)/patch.log; exit 1; }
+	@if grep -qiE "offset|fuzz" $(FINAL_LOGS)/patch.log; then \
+	    cat $(FINAL_LOGS)/patch.log; echo "eco/tsa_final.patch does not apply exactly"; exit 1; \
+	fi
+	@python3 eco/design.py $(FINAL_SRC) > $@.new && mv $@.new $@
+
+# Synthesis follows the patched RTL's content, so a change to the bench
+# alone does not rebuild the layout.
+FINAL_RTL := $(addprefix $(FINAL_SRC)/,$(RTL))
+$(FINAL_RTL): $(FINAL_JSON)
+
+INPUTS_final_synth     := $(FINAL_RTL) flow/config.tcl flow/synth.tcl
+INPUTS_final_scan      := $(FINAL)/1_synth.v flow/config.tcl flow/scan.tcl
+INPUTS_final_floorplan := $(FINAL)/2_scan.odb flow/config.tcl flow/floorplan.tcl
+INPUTS_final_grid      := $(FINAL)/3_floorplan.odb flow/config.tcl flow/grid.tcl
+INPUTS_final_place     := $(FINAL)/4_grid.odb flow/config.tcl flow/place.tcl constraints/tsa_func.sdc $(OVERLAY)
+INPUTS_final_stitch    := $(FINAL)/5_place.odb $(BACKEND) flow/stitch.tcl constraints/tsa_func.sdc $(OVERLAY)
+INPUTS_final_cts       := $(FINAL)/5_1_stitch.odb $(BACKEND) flow/cts.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
+INPUTS_final_hold      := $(FINAL)/5_2_cts.odb $(BACKEND) flow/hold.tcl constraints/tsa_shift.sdc $(OVERLAY)
+INPUTS_final_route     := $(FINAL)/5_3_hold.odb $(BACKEND) flow/route.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
+INPUTS_final_finish    := $(FINAL)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
+INPUTS_final_repair    := $(FINAL)/6_final.odb $(BACKEND) eco/flow/repair.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
+INPUTS_final_gds       := $(FINAL)/6_1_eco.odb flow/gds.py
+
+$(FINAL)/1_synth.v: $(FINAL)/synth.digest
+	$(call final_stage,1_synth,$(FINAL_RUN) $(YOSYS) -c flow/synth.tcl)
+
+$(FINAL)/2_scan.odb: $(FINAL)/scan.digest
+	$(call final_stage,2_scan,$(FINAL_RUN) $(OPENROAD) flow/scan.tcl)
+
+$(FINAL)/3_floorplan.odb: $(FINAL)/floorplan.digest
+	$(call final_stage,3_floorplan,$(FINAL_RUN) $(OPENROAD) flow/floorplan.tcl)
+
+$(FINAL)/4_grid.odb: $(FINAL)/grid.digest
+	$(call final_stage,4_grid,$(FINAL_RUN) $(OPENROAD) flow/grid.tcl)
+
+$(FINAL)/5_place.odb: $(FINAL)/place.digest
+	$(call final_stage,5_place,$(FINAL_RUN) STAGE_SCRIPT=flow/place.tcl $(OPENROAD) eco/flow/stage.tcl)
+	@cat $(FINAL)/reports/place.rpt
+
+$(FINAL)/5_1_stitch.odb: $(FINAL)/stitch.digest
+	$(call final_stage,5_1_stitch,$(FINAL_RUN) STAGE_SCRIPT=flow/stitch.tcl $(OPENROAD) eco/flow/stage.tcl)
+
+$(FINAL)/5_2_cts.odb: $(FINAL)/cts.digest
+	$(call final_stage,5_2_cts,$(FINAL_RUN) STAGE_SCRIPT=flow/cts.tcl $(OPENROAD) eco/flow/stage.tcl)
+	@cat $(FINAL)/reports/cts.rpt
+
+$(FINAL)/5_3_hold.odb: $(FINAL)/hold.digest
+	$(call final_stage,5_3_hold,$(FINAL_RUN) STAGE_SCRIPT=flow/hold.tcl $(OPENROAD) eco/flow/stage.tcl)
+	@cat $(FINAL)/reports/hold.rpt
+
+$(FINAL)/5_4_route.odb: $(FINAL)/route.digest
+	$(call final_stage,5_4_route,$(FINAL_RUN) STAGE_SCRIPT=flow/route.tcl $(OPENROAD) eco/flow/stage.tcl)
+	@cat $(FINAL)/reports/route.rpt
+
+$(FINAL)/6_final.odb: $(FINAL)/finish.digest
+	$(call final_stage,6_finish,$(FINAL_RUN) STAGE_SCRIPT=flow/finish.tcl $(OPENROAD) eco/flow/stage.tcl)
+	@cat $(FINAL)/reports/final.rpt
+
+$(FINAL)/6_1_eco.odb: $(FINAL)/repair.digest
+	$(call final_stage,6_1_repair,$(FINAL_RUN) STAGE_SCRIPT=eco/flow/repair.tcl $(OPENROAD) eco/flow/stage.tcl)
+	@cat $(FINAL)/reports/eco.rpt
+
+$(FINAL)/6_1_eco.gds: $(FINAL)/gds.digest
+	$(call final_stage,6_gds,klayout -zz -r flow/gds.py -rd manifest=$(FINAL)/6_1_eco.stream.json)
+
+# Both modes' constraints and the floorplan check on the final revision's
+# placement, then the early sign-off run. The must-fail cases of these
+# checks run on the base.
+.PHONY: final-ci-flow
+final-ci-flow: $(FINAL)/5_place.odb
+	$(call final_stage,check_func,$(FINAL_RUN) MODE=func $(OPENROAD) flow/check.tcl)
+	$(call final_stage,check_shift,$(FINAL_RUN) MODE=shift $(OPENROAD) flow/check.tcl)
+	$(FINAL_RUN) STAGE_SCRIPT=tests/check_floorplan.tcl $(OPENROAD) eco/flow/stage.tcl
+	$(SIGNOFF) run signoff/tsa_final.toml --early $(FINAL)/5_place.odb --out build/signoff/tsa_final.early
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 

@@ -165,8 +165,9 @@ argument, model checks by their function in tests/test_model.py.
      - serious
      - A flush withdraws the promises of every suppressed record
        (specification 6.2, 10.6).
-     - Final revision bench run ``ddc_reset`` (flushes across the handoff,
-       then ``m_axis_tready`` low for three hops).
+     - Final revision bench run ``second`` (six flushes across the second
+       peak's steps, then ``m_axis_tready`` low for six hops, which must admit
+       two whole hops and count the dropped ones).
    * - FR-2
      - The rule that a peak record already in the output FIFO still leaves was
        also stated for a core reset, which empties the FIFO.

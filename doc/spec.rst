@@ -329,10 +329,11 @@ left, so every read-data bit goes straight into a flop placed at the macro's
 pin edge. Address and write data have more than 4 ns of slack and may pass
 through the bank multiplexers. Every other path has about 5.5 ns of logic.
 The window, twiddle and demodulation multipliers are pipelined in at least two
-stages. The running-maximum compare and update takes one cycle per bin and
-keeps at least 1.5 ns of placed slack. In the final revision the same cycle
-holds the ranked list's ten compares and update (10.2), and the exclusion
-test has a cycle of its own.
+stages. The running-maximum compare and update takes one cycle per bin. The base
+revision keeps at least 1.5 ns of placed slack on it, as a reserve for the
+final revision. In the final revision the same cycle holds the ranked list's
+ten compares and update (10.2), the exclusion test has a cycle of its own,
+and the compare must meet timing at sign-off.
 
 3.4 Levels
 ----------

@@ -324,8 +324,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $footprints)}]
 set signoff_figure [expr {100.0 * ($placed_area + $footprints) / $core_area}]
+# The base netlist sized the outline, so it lies within 1% under its target.
+# A later netlist in the same outline has a ceiling only (util_floor).
 set target [expr {100.0 * $target_util}]
-verdict utilization [expr {$utilization <= $target && $utilization > $target - 1.0}] \
+set floor [expr {[info exists util_floor] ? 100.0 * $util_floor : $target - 1.0}]
+verdict utilization [expr {$utilization <= $target && $utilization > $floor}] \
     [format "%.2f%% (plan %.0f%%); cells and SRAMs over the core as signoff counts: %.2f%%" \
          $utilization $target $signoff_figure]
 

@@ -9,7 +9,7 @@ database=${1:-build/tsa/5_1_stitch.odb}
 case_script=${2:-}
 name=design
 [[ -n $case_script ]] && name=$(basename "$case_script" .tcl)
-work=build/checks/scan/$name
+work=build/checks/scan${CHECK_LEVEL:+_$CHECK_LEVEL}/$name
 
 fail() {
     echo "FAIL  scan: $*"

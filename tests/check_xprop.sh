@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 
 netlist=${1:-build/tsa/1_synth.v}
 case_script=${2:-}
-root=build/checks/xprop
+root=build/checks/xprop${CHECK_LEVEL:+_$CHECK_LEVEL}
+design_json=${DESIGN_JSON:-design.json}
 
 fail() {
     echo "FAIL  xprop: $*"
@@ -90,8 +91,8 @@ else
 
     # The RTL instantiates the kit's clock gate and SRAM, so it shares their
     # models with the netlist.
-    mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-    ((${#rtl[@]} > 0)) || fail "design.json lists no RTL"
+    mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+    ((${#rtl[@]} > 0)) || fail "$design_json lists no RTL"
     run_design rtl "${rtl[@]}"
 fi
 

@@ -5,76 +5,114 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/tests
+LOGS=build/tests
+mkdir -p $LOGS
+rm -f $LOGS/*.status
 passed=0
 failed=0
 failures=()
 
 # A step passes only on exit status 0; its log stays in build/tests.
-step() {
-    local name=$1
-    shift
-    echo "== $name"
-    if "$@" > "build/tests/$name.log" 2>&1; then
+tally() {
+    local name=$1 status=$2
+    if ((status == 0)); then
         passed=$((passed + 1))
-        echo "   passed"
+        echo "== $name: passed"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAILED, last lines of build/tests/$name.log:"
-        tail -20 "build/tests/$name.log" | sed 's/^/   /'
+        echo "== $name: FAILED, last lines of $LOGS/$name.log:"
+        tail -20 "$LOGS/$name.log" | sed 's/^/   /'
     fi
 }
 
+step() {
+    local name=$1
+    shift
+    "$@" > "$LOGS/$name.log" 2>&1
+    tally "$name" $?
+}
+
+# A chain of steps runs in the background, one after the other, and leaves
+# each step's status in its own file. A step after a failed one is not run
+# and fails.
+chain() {
+    local name status=0
+    for name in "$@"; do
+        if ((status == 0)); then
+            "step_$name" > "$LOGS/$name.log" 2>&1
+            status=$?
+        else
+            echo "not run: an earlier step of its chain failed" > "$LOGS/$name.log"
+        fi
+        echo $status > "$LOGS/$name.status"
+    done
+}
+
 # ----------------------------------------------------------------------------
-# Model and vectors
+# Steps
 # ----------------------------------------------------------------------------
 
 # The committed vectors must be what the generator writes from the model, for
 # both revisions (the final ones in the folder final). The final revision runs
 # every base case on the same stimulus.
 cases_current() {
-    rm -rf build/tests/cases
-    python3 tests/gen_cases.py --out build/tests/cases || return 1
-    python3 tests/gen_cases.py --revision final --out build/tests/cases/final || return 1
+    rm -rf $LOGS/cases
+    python3 tests/gen_cases.py --out $LOGS/cases || return 1
+    python3 tests/gen_cases.py --revision final --out $LOGS/cases/final || return 1
     local name
-    for name in build/tests/cases/*/; do
+    for name in $LOGS/cases/*/; do
         name=$(basename "$name")
-        diff -r "build/tests/cases/$name" "tests/cases/$name" || return 1
+        diff -r "$LOGS/cases/$name" "tests/cases/$name" || return 1
     done
-    for name in build/tests/cases/*/script.hex; do
+    for name in $LOGS/cases/*/script.hex; do
         name=$(basename "$(dirname "$name")")
         diff <(tail -n +2 "tests/cases/$name/script.hex") \
              <(tail -n +2 "tests/cases/final/$name/script.hex") || return 1
     done
 }
 
+# Mutants run one at a time in each level's process, and the two levels run
+# side by side (README, section Tests).
+step_function()       { signoff run signoff/tsa.toml --only lock,design,bench,coverage --out build/signoff/ci-function; }
+step_mutants()        { signoff run signoff/tsa.toml --only mutants -j 1 --out build/signoff/ci-mutants; }
+step_final_function() { signoff run signoff/tsa_final.toml --only lock,design,bench,coverage --out build/signoff/ci-final-function; }
+step_final_mutants()  { signoff run signoff/tsa_final.toml --only mutants -j 1 --out build/signoff/ci-final-mutants; }
+step_flow()           { make ci-flow; }
+step_xprop()          { make check-xprop; }
+step_final_flow()     { make final-ci-flow; }
+
+# ----------------------------------------------------------------------------
+# Model, vectors and the patch
+# ----------------------------------------------------------------------------
+
 step model          python3 -m pytest -q tests/test_model.py
 step cases_current  cases_current
+step eco            make eco
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, coverage, mutants
+# Both levels side by side
 # ----------------------------------------------------------------------------
 
-step function  signoff run signoff/tsa.toml --only lock,design,bench,coverage \
-                   --out build/signoff/ci-function
+chains=("function mutants" "final_function final_mutants" "flow xprop" "final_flow")
+if ((failed)); then
+    chains=("function mutants" "flow xprop")
+    for name in final_function final_mutants final_flow; do
+        echo "not run: the patch or the vectors failed" > "$LOGS/$name.log"
+        echo 1 > "$LOGS/$name.status"
+    done
+fi
+for entry in "${chains[@]}"; do
+    chain $entry &
+done
+wait
 
-# Mutants run one at a time. With parallel runs the command's runner once
-# failed to start a bench script ("Text file busy"), which fails the check.
-step mutants   signoff run signoff/tsa.toml --only mutants -j 1 \
-                   --out build/signoff/ci-mutants
-
-# ----------------------------------------------------------------------------
-# Flow through placement, its checks and the early sign-off run
-# ----------------------------------------------------------------------------
-
-step flow  make ci-flow
-
-# ----------------------------------------------------------------------------
-# Four-state simulation after each reset
-# ----------------------------------------------------------------------------
-
-step xprop  make check-xprop
+for name in function mutants final_function final_mutants flow xprop final_flow; do
+    status=1
+    [[ -f $LOGS/$name.status ]] && status=$(cat "$LOGS/$name.status")
+    rm -f "$LOGS/$name.status"
+    tally "$name" "$status"
+done
 
 echo
 if ((failed)); then

@@ -1,0 +1,29 @@
+# ============================================================================
+# rc.tcl : wire RC at the sign-off corners
+# ============================================================================
+
+# Sign-off extracts every corner from one nominal extraction, with the wire
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one and the
+# resistance unchanged. The platform's per-layer values stand for nominal
+# extraction, so each corner gets them scaled in the same way. A session
+# with the slow library alone has one scene and takes the slow scale.
+set capacitance_scale {slow 1.12 fast 0.88 default 1.12}
+
+set handle [open $platform_dir/setRC.tcl]
+set rc_lines [regexp -all -inline -line {^set_(?:layer|wire)_rc .*-capacitance\s+\S+.*$} [read $handle]]
+close $handle
+
+set scaled {}
+foreach scene [sta::scenes] {
+    set name [expr {[string match _* $scene] ? [$scene name] : $scene}]
+    set scale [dict get $capacitance_scale $name]
+    lappend scaled "$name x$scale"
+    set corner_option [expr {$name eq "default" ? {} : [list -corner $name]}]
+    foreach line $rc_lines {
+        regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head capacitance tail
+        set command [lindex $head 0]
+        set options [lrange "$head[expr {$capacitance * $scale}]$tail" 1 end]
+        $command {*}$corner_option {*}$options
+    }
+}
+puts "wire capacitance at the sign-off corners: [join $scaled {, }]"

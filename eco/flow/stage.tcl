@@ -1,0 +1,25 @@
+# ============================================================================
+# stage.tcl : base stage run with the final revision's settings
+# ============================================================================
+
+# The base scripts stay as frozen and read their settings and RC values by
+# path. Each time one of those files is read, the final revision's own file
+# for it is read after it, so the base script runs unchanged on the final
+# revision's database with the final revision's settings.
+set overlays [dict create \
+    flow/config.tcl         eco/flow/settings.tcl \
+    flow/config_backend.tcl eco/flow/settings.tcl \
+    setRC.tcl               eco/flow/rc.tcl]
+
+rename source source_file
+proc source {args} {
+    set file [lindex $args end]
+    uplevel 1 [list source_file {*}$args]
+    foreach {pattern overlay} $::overlays {
+        if {$file eq $pattern || [file tail $file] eq $pattern} {
+            uplevel #0 [list source_file $overlay]
+        }
+    }
+}
+
+source $::env(STAGE_SCRIPT)

@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_signoff.sh : sign-off runs and own checks of both revisions
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+LOGS=build/signoff-all
+mkdir -p $LOGS
+rm -f $LOGS/*.status
+jobs=${SIGNOFF_JOBS:-6}
+
+BASE=build/tsa
+FINAL=build/tsa_final
+FINAL_JSON=$FINAL/design.json
+
+# Each check runs with its log in build/signoff-all and leaves its exit
+# status beside it.
+run() {
+    local name=$1
+    shift
+    "$@" > "$LOGS/$name.log" 2>&1
+    echo $? > "$LOGS/$name.status"
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off command, both levels side by side
+# ----------------------------------------------------------------------------
+
+run level_tsa       signoff run signoff/tsa.toml -j "$jobs" &
+run level_tsa_final signoff run signoff/tsa_final.toml -j "$jobs" &
+
+# ----------------------------------------------------------------------------
+# Own checks, one after the other beside the runs
+# ----------------------------------------------------------------------------
+
+run scan_tsa         make check-scan SCAN_DB=$BASE/6_final.odb
+run scan_tsa_final   make check-scan SCAN_DB=$FINAL/6_1_eco.odb CHECK_LEVEL=final
+run xprop_tsa        make check-xprop XPROP_NETLIST=$BASE/6_final.v
+run xprop_tsa_final  make check-xprop XPROP_NETLIST=$FINAL/6_1_eco.v CHECK_LEVEL=final DESIGN_JSON=$FINAL_JSON
+run floorplan_tsa    env RUN_DIR=$BASE FLOORPLAN_DB=$BASE/6_final.odb \
+                         openroad -no_init -exit tests/check_floorplan.tcl
+run floorplan_tsa_final env RUN_DIR=$FINAL FLOORPLAN_DB=$FINAL/6_1_eco.odb STAGE_SCRIPT=tests/check_floorplan.tcl \
+                         openroad -no_init -exit eco/flow/stage.tcl
+run grid             make check-grid GRID_BASE=$BASE/6_final.odb GRID_FINAL=$FINAL/6_1_eco.odb
+run views_tsa        make views
+run views_tsa_final  make final-views
+run views_boundary   make check-views-boundary
+wait
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=()
+for file in $LOGS/*.status; do
+    name=$(basename "$file" .status)
+    if [[ $(cat "$file") == 0 ]]; then
+        passed=$((passed + 1))
+    else
+        failed+=("$name")
+    fi
+    case $name in
+        level_*) echo "$name: $(grep -E '^SIGNOFF ' "$LOGS/$name.log" | tail -1)" ;;
+        *)       echo "$name: exit status $(cat "$file")" ;;
+    esac
+done
+
+# Only SIGNOFF PASS signs a level off: an open or partial verdict exits 0.
+for name in level_tsa level_tsa_final; do
+    if ! grep -q '^SIGNOFF PASS' "$LOGS/$name.log"; then
+        [[ " ${failed[*]} " == *" $name "* ]] || failed+=("$name")
+    fi
+done
+
+if ((${#failed[@]})); then
+    echo "make signoff: NOT PASSED, ${#failed[@]} failed: ${failed[*]}"
+    exit 1
+fi
+echo "make signoff: ALL PASSED, both levels SIGNOFF PASS and $((passed - 2)) own checks"
