@@ -46,6 +46,7 @@ OP_MEASURE    = 0xA
 OP_ALIGN      = 0xB
 OP_BOTH_RESET = 0xC
 OP_AWAIT      = 0xD
+OP_ADMITS     = 0xE
 OP_END        = 0xF
 
 READY_HIGH   = 0x0
@@ -57,6 +58,8 @@ READY_LOW    = 0x2
 # segment (2 hex digits, the count of resets before the record's frame or
 # request), flags (1 digit) and the record (16 digits). A line with
 # FLAG_END closes the list. Only replies carry FLAG_MASKED or FLAG_EXACT.
+# The closing line of second.hex holds, in place of a record, the least
+# number of hops that must keep their peak record alone after a flush.
 FLAG_MASKED = 0x1
 FLAG_EXACT  = 0x2
 FLAG_END    = 0x8
@@ -105,6 +108,7 @@ class Case:
         self.random     = random.Random(seed)
         self.phase      = 0.0
         self.words      = 0
+        self.peak_alone = 0
 
     def op(self, code, argument=0):
         self.script.append((code, argument & 0xFFFFFFFF))
@@ -243,6 +247,9 @@ class Case:
     def await_fine(self):
         self.op(OP_AWAIT, len(self.tsa.fine_records) - 1)
 
+    def expect_admitted(self, hops):
+        self.op(OP_ADMITS, hops)
+
     def measure(self, first, last):
         self.op(OP_MEASURE, (first << 16) | last)
 
@@ -254,7 +261,7 @@ class Case:
                 segment = boundary[-1]
         return segment
 
-    def _expected_lines(self, kind, records, masks=None):
+    def _expected_lines(self, kind, records, masks=None, closing=0):
         lines = []
         for index, record in enumerate(records):
             flags = 0
@@ -263,7 +270,7 @@ class Case:
             if kind == 2 and index in self.exact:
                 flags |= FLAG_EXACT
             lines.append(f"{self._segment_of(kind, index):02x}{flags:x}{record:016x}")
-        lines.append(f"00{FLAG_END:x}{0:016x}")
+        lines.append(f"00{FLAG_END:x}{closing:016x}")
         return lines
 
     def check(self):
@@ -301,7 +308,7 @@ class Case:
             "reply.hex":  self._expected_lines(2, self.tsa.reply_records, self.tsa.reply_masks),
         }
         if self.revision == "final":
-            files["second.hex"] = self._expected_lines(3, self.tsa.second_records)
+            files["second.hex"] = self._expected_lines(3, self.tsa.second_records, closing=self.peak_alone)
         for name, lines in files.items():
             (folder / name).write_text("\n".join([header] + lines) + "\n")
 
@@ -674,7 +681,9 @@ def case_ddc_reset():
 
     # Flush swept in steps of two clk_ddc cycles from the last sample of a
     # frame to past its fine record. The frame after each flush is awaited,
-    # so it must arrive and match the model.
+    # so it must arrive and match the model. Some flushes fall between a
+    # peak record and its second-peak record.
+    case.peak_alone = 1
     case.await_fine()
     for delay in range(8, 416, 2):
         case.tone(case.random.uniform(-0.45, 0.45), amplitude, HOP)
@@ -773,6 +782,29 @@ def case_second():
     case.sample(-FULL_SCALE - 1, -FULL_SCALE - 1)
     case.constant(0, 0, FRAME - 1)
     flat_frame = len(case.frames) - 1
+
+    # Flushes a few cycles after a peak record, most of them before its
+    # second-peak record, then m_axis_tready low for six hops. The stall
+    # must still admit two hops, so no flush may leave entries promised.
+    amplitude = 0.6 * FULL_SCALE
+    freq = 23.4 / 256
+    case.await_fine()
+    case.tone(freq, amplitude, HOP)
+    for lead in (0, 2, 4, 6, 8, 10):
+        case.align(lead)
+        case.ddc_reset(3)
+        case.phase = case.random.random()
+        case.tone(freq, amplitude, FRAME)
+    case.peak_alone = 2
+
+    case.await_fine()
+    case.op(OP_DROPS, 1)
+    case.expect_admitted(2)
+    case.ready_low(6 * HOP_CYCLES)
+    case.tone(freq, amplitude, 9 * HOP)
+    case.drain(200)
+    case.read(DROP_COUNT, exact=True)
+    case.tone(freq, amplitude, 2 * HOP)
 
     for index, stimulus in pure:
         frame  = case.frames[index]
