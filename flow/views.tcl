@@ -1,47 +1,128 @@
 # ============================================================================
-# views.tcl : hand-off views of the routed block, one corner
+# views.tcl : hand-off views of a routed revision, one corner
 # ============================================================================
 
 source flow/config.tcl
 source flow/config_backend.tcl
 set run_dir $::env(RUN_DIR)
+set name    $::env(VIEWS_NAME)
 set corner  $::env(CORNER)
+set mode    [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set views   $run_dir/views
 file mkdir $views
 
-# One corner a session, because with both loaded the fast view takes the
-# slow corner's clock-to-output and hides hold at the chip level.
-if {$corner eq "slow"} {
-    read_liberty $cell_slow_lib
-    read_liberty $sram_slow_lib
-} else {
-    read_liberty $cell_fast_lib
-    read_liberty $sram_fast_lib
-}
+# One corner a session, because with several loaded write_timing_model gives
+# every view the slow corner's clock-to-output, which hides hold at the chip.
+set cell_typ_lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_typ_lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
+set libraries [dict create \
+    slow [list $cell_slow_lib $sram_slow_lib] \
+    typ  [list $cell_typ_lib  $sram_typ_lib] \
+    fast [list $cell_fast_lib $sram_fast_lib]]
+foreach library [dict get $libraries $corner] { read_liberty $library }
 read_db $run_dir/6_final.odb
-source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
-# Constraints and parasitics
+# Parasitics
 # ----------------------------------------------------------------------------
 
+# One extraction with the nominal rules serves every corner, as at sign-off:
+# the slow and fast files differ from it only in their capacitance unit.
+set signoff_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88}
+
+if {$corner eq "typ"} {
+    # Each cut layer takes the resistance that the technology LEF states,
+    # whatever the database holds, as at sign-off.
+    set handle [open $tech_lef]
+    set layer ""
+    set cut 0
+    set cuts 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set cut 0; continue }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            puts "cut layer $layer $ohms ohm"
+            set cut 0
+            incr cuts
+        }
+    }
+    close $handle
+    if {$cuts == 0} { error "$tech_lef: no cut layer resistance found" }
+
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $signoff_rules
+    write_spef $views/${name}_typ.spef
+
+    set handle [open $views/${name}_typ.spef]
+    set spef [read $handle]
+    close $handle
+    dict for {scaled factor} $capacitance_scale {
+        set copy $spef
+        if {![regsub -line {^\*C_UNIT 1 PF$} $copy "*C_UNIT $factor PF" copy]} {
+            error "$views/${name}_typ.spef: no *C_UNIT 1 PF line"
+        }
+        set handle [open $views/${name}_$scaled.spef w]
+        puts -nonewline $handle $copy
+        close $handle
+    }
+    unset spef copy
+}
+
+read_spef $views/${name}_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The project's constraints of the mode, as a run-time copy without a driving
+# cell on the clock ports. write_timing_model counts that cell into every
+# arc, and the chip drives the clock ports with its own tree.
+set sources [dict create \
+    func  {constraints/tsa_func.sdc constraints/tsa_func_scan.sdc} \
+    shift {constraints/tsa_shift.sdc}]
+set constraints ""
+foreach file [dict get $sources $mode] {
+    set handle [open $file]
+    append constraints [read $handle] \n
+    close $handle
+}
+set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $constraints \
+                 {\1[all_inputs -no_clocks]} constraints]
+if {$drivers != 1} { error "$mode constraints: $drivers driving cell lines, expected 1" }
+set runtime_sdc $views/${name}_${mode}_views.sdc
+set handle [open $runtime_sdc w]
+puts -nonewline $handle $constraints
+close $handle
+
+# A constraint that names nothing stops the session, as in the flow.
 set ::clock_tree_built 1
-read_sdc constraints/tsa_func.sdc
-read_sdc constraints/tsa_func_scan.sdc
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views/tsa_$corner.spef
-read_spef $views/tsa_$corner.spef
+utl::teeStringBegin
+read_sdc $runtime_sdc
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
+    error "$runtime_sdc: $line"
+}
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name tsa_$corner $views/tsa_$corner.lib
-
+# The mode's SDC as the chip reads it, with the reference registers chosen
+# at the slow corner.
 if {$corner eq "slow"} {
-    write_verilog $views/tsa.v
-    write_abstract_lef -bloat_occupied_layers $views/tsa.lef
-    write_sdc -no_timestamp $views/tsa_func.sdc
-    file copy -force $run_dir/6_final.gds $views/tsa.gds
+    write_sdc -no_timestamp $views/${name}_$mode.sdc
+}
+
+if {$mode eq "func"} {
+    write_timing_model -library_name ${name}_$corner -cell_name $top $views/${name}_$corner.lib
+}
+
+if {$corner eq "typ"} {
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+
+    # The run folder may hold links to another run's files: copy their content.
+    exec cp --dereference $run_dir/6_final.v $views/$name.v
+    exec cp --dereference $run_dir/6_final.gds $views/$name.gds
 }
