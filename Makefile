@@ -342,13 +342,61 @@ final-ci-flow: $(FINAL)/5_place.odb
 # Hand-off views
 # ============================================================================
 
-# GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners,
-# each corner in a session of its own.
-.PHONY: views
-views: $(BUILD)/6_final.gds
-	$(call stage,7_views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call stage,7_views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)
-	@ls $(BUILD)/views
+# Hand-off views of a routed revision: GDS, LEF, netlist, SPEF, and Liberty
+# at three corners, one OpenROAD session each; the typical session extracts
+# once for all. A finished run is named by its folder and revision:
+#   make views VIEWS_RUN=FOLDER VIEWS_NAME=tsa_final
+VIEWS_RUN  ?= $(BUILD)
+VIEWS_NAME ?= $(TOP)
+VIEWS_LOGS := $(VIEWS_RUN)/logs
+VIEWS_STEM ?= 6_final
+VIEWS_ENV  := RUN_DIR=$(VIEWS_RUN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_STEM=$(VIEWS_STEM)
+
+define view_session
+	@echo "== 7_views_$(1)"
+	@env $(VIEWS_ENV) $(2) $(OPENROAD) -threads 4 flow/views.tcl \
+	    > $(VIEWS_LOGS)/7_views_$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/7_views_$(1).log; exit 1; }
+endef
+
+.PHONY: views check-views
+views: $(VIEWS_RUN)/$(VIEWS_STEM).gds
+	@mkdir -p $(VIEWS_LOGS)
+	$(call view_session,typ,CORNER=typ)
+	$(call view_session,slow,CORNER=slow)
+	$(call view_session,fast,CORNER=fast)
+	$(call view_session,shift,CORNER=slow MODE=shift)
+	@ls $(VIEWS_RUN)/views
+
+# The views read back against the database; a LEF with a pin on the wrong
+# edge and a Liberty without a hold arc must fail. VIEWS_BASE_LEF names the
+# base revision's LEF, whose pins the final revision's must equal.
+check-views:
+	@mkdir -p $(VIEWS_LOGS)
+	env $(VIEWS_ENV) python3 tests/check_views.py
+	@echo "== check_views pin on the wrong edge (must fail)"
+	@if env $(VIEWS_ENV) CHECK_LABEL=case_pin_moved \
+	        VIEWS_CASE=tests/cases/views_pin_moved.py python3 tests/check_views.py \
+	        > $(VIEWS_LOGS)/check_views_pin.log 2>&1; then \
+	    echo "tests/check_views.py passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep "^FAIL  lef_pins .*m_axis_tvalid" $(VIEWS_LOGS)/check_views_pin.log || { tail $(VIEWS_LOGS)/check_views_pin.log; exit 1; }
+	@echo "== check_views hold arc removed (must fail)"
+	@if env $(VIEWS_ENV) CHECK_LABEL=case_arc_removed \
+	        VIEWS_CASE=tests/cases/views_arc_removed.py python3 tests/check_views.py \
+	        > $(VIEWS_LOGS)/check_views_arc.log 2>&1; then \
+	    echo "tests/check_views.py passed a Liberty without a hold arc"; exit 1; \
+	fi
+	@grep "^FAIL  liberty_slow .*s_axis_tvalid" $(VIEWS_LOGS)/check_views_arc.log || { tail $(VIEWS_LOGS)/check_views_arc.log; exit 1; }
+
+# The final revision's views from its repaired database, and their pins
+# against the base revision's LEF.
+.PHONY: final-views check-views-boundary
+final-views: $(FINAL)/6_1_eco.gds
+	$(MAKE) views VIEWS_RUN=$(FINAL) VIEWS_NAME=tsa_final VIEWS_STEM=6_1_eco
+
+check-views-boundary:
+	$(MAKE) check-views VIEWS_RUN=$(FINAL) VIEWS_NAME=tsa_final VIEWS_STEM=6_1_eco \
+	    VIEWS_BASE_LEF=$(BUILD)/views/tsa.lef
 
 # ============================================================================
 # Sign-off

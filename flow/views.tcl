@@ -8,6 +8,7 @@ set run_dir $::env(RUN_DIR)
 set name    $::env(VIEWS_NAME)
 set corner  $::env(CORNER)
 set mode    [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set stem    [expr {[info exists ::env(VIEWS_STEM)] ? $::env(VIEWS_STEM) : "6_final"}]
 set views   $run_dir/views
 file mkdir $views
 
@@ -20,7 +21,7 @@ set libraries [dict create \
     typ  [list $cell_typ_lib  $sram_typ_lib] \
     fast [list $cell_fast_lib $sram_fast_lib]]
 foreach library [dict get $libraries $corner] { read_liberty $library }
-read_db $run_dir/6_final.odb
+read_db $run_dir/$stem.odb
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -123,6 +124,6 @@ if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
     # The run folder may hold links to another run's files: copy their content.
-    exec cp --dereference $run_dir/6_final.v $views/$name.v
-    exec cp --dereference $run_dir/6_final.gds $views/$name.gds
+    exec cp --dereference $run_dir/$stem.v $views/$name.v
+    exec cp --dereference $run_dir/$stem.gds $views/$name.gds
 }

@@ -4,6 +4,7 @@
 
 set run_dir $::env(RUN_DIR)
 set name    $::env(VIEWS_NAME)
+set stem    [expr {[info exists ::env(VIEWS_STEM)] ? $::env(VIEWS_STEM) : "6_final"}]
 set corner  $::env(CORNER)
 set part    $::env(CHECK_PART)
 set liberty $::env(CHECK_LIBERTY)
@@ -69,7 +70,7 @@ if {$part eq "block"} {
     source flow/config.tcl
     source flow/config_backend.tcl
     foreach library $::env(CHECK_CELL_LIBRARIES) { read_liberty $library }
-    read_db $run_dir/6_final.odb
+    read_db $run_dir/$stem.odb
 
     proc um {dbu} { return [ord::dbu_to_microns $dbu] }
     set block [ord::get_db_block]

@@ -44,8 +44,9 @@ run floorplan_tsa_final env RUN_DIR=$FINAL FLOORPLAN_DB=$FINAL/6_1_eco.odb STAGE
                          openroad -no_init -exit eco/flow/stage.tcl
 run grid             make check-grid GRID_BASE=$BASE/6_final.odb GRID_FINAL=$FINAL/6_1_eco.odb
 run views_tsa        make views
+run views_check_tsa  make check-views
 run views_tsa_final  make final-views
-run views_boundary   make check-views-boundary
+run views_check_tsa_final make check-views-boundary
 wait
 
 # ----------------------------------------------------------------------------
