@@ -283,7 +283,7 @@ INPUTS_final_cts       := $(FINAL)/5_1_stitch.odb $(BACKEND) flow/cts.tcl constr
 INPUTS_final_hold      := $(FINAL)/5_2_cts.odb $(BACKEND) flow/hold.tcl constraints/tsa_shift.sdc $(OVERLAY)
 INPUTS_final_route     := $(FINAL)/5_3_hold.odb $(BACKEND) flow/route.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
 INPUTS_final_finish    := $(FINAL)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
-INPUTS_final_repair    := $(FINAL)/6_final.odb $(BACKEND) eco/flow/repair.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
+INPUTS_final_repair    := $(FINAL)/6_final.odb $(BACKEND) eco/flow/repair.tcl eco/flow/extract.tcl eco/flow/signoff_rc.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
 INPUTS_final_gds       := $(FINAL)/6_1_eco.odb flow/gds.py
 
 $(FINAL)/1_synth.v: $(FINAL)/synth.digest
@@ -337,6 +337,22 @@ final-ci-flow: $(FINAL)/5_place.odb
 	$(call final_stage,check_shift,$(FINAL_RUN) MODE=shift $(OPENROAD) flow/check.tcl)
 	$(FINAL_RUN) STAGE_SCRIPT=tests/check_floorplan.tcl $(OPENROAD) eco/flow/stage.tcl
 	$(SIGNOFF) run signoff/tsa_final.toml --early $(FINAL)/5_place.odb --out build/signoff/tsa_final.early
+
+# The final revision's supply wiring and supply pins must equal the base's,
+# and a copy with one SRAM strap moved must fail.
+GRID_BASE  ?= $(BUILD)/6_final.odb
+GRID_FINAL ?= $(FINAL)/6_1_eco.odb
+
+.PHONY: check-grid
+check-grid:
+	@mkdir -p $(CHECKS)
+	env GRID_BASE=$(GRID_BASE) GRID_FINAL=$(GRID_FINAL) $(OPENROAD) tests/check_grid.tcl
+	@echo "== check_grid moved SRAM strap (must fail)"
+	@if env GRID_BASE=$(GRID_BASE) GRID_FINAL=$(GRID_FINAL) GRID_CASE=tests/cases/grid_moved_strap.tcl \
+	        $(OPENROAD) tests/check_grid.tcl > $(CHECKS)/check_grid_case.log 2>&1; then \
+	    echo "tests/check_grid.tcl passed a moved strap"; exit 1; \
+	fi
+	@grep "^FAIL  .*Metal5" $(CHECKS)/check_grid_case.log || { tail $(CHECKS)/check_grid_case.log; exit 1; }
 
 # ============================================================================
 # Hand-off views

@@ -1,0 +1,296 @@
+# ============================================================================
+# repair.tcl : timing and limit repair on the routed database
+# ============================================================================
+
+source flow/config.tcl
+source flow/config_backend.tcl
+source eco/flow/settings.tcl
+source eco/flow/signoff_rc.tcl
+if {[info exists ::env(ECO_SETTINGS)]} { source $::env(ECO_SETTINGS) }
+set run_dir $::env(RUN_DIR)
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
+set_thread_count $threads
+file mkdir $run_dir/reports $run_dir/logs
+
+# Extraction rewrites every net's wire and drops the router's patches, so it
+# runs in a session of its own on a written database, as in sign-off.
+proc extract {database prefix} {
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $prefix
+    set log $::run_dir/logs/[file tail $prefix]_extract.log
+    if {[catch {exec openroad -no_init -exit eco/flow/extract.tcl > $log 2>@1}]} {
+        error "extraction of $database failed, see $log"
+    }
+}
+
+# Worst slew and load as headroom in percent of the limit, and the drivers
+# over their fanout limit. Sign-off counts no antenna diode as a load, and
+# neither does this.
+proc limits {} {
+    utl::teeStringBegin
+    report_check_types -max_fanout -violators -no_line_splits
+    set text [utl::teeStringEnd]
+    set over {}
+    foreach {-> pin limit} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+\s+-?\d+ \(VIOLATED\)} $text] {
+        set loads 0
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"] {
+            if {[get_property [get_cells -of_objects $load] ref_name] ne $::antenna_cell} { incr loads }
+        }
+        if {$loads > $limit} { lappend over "$pin $loads" }
+    }
+    return [list [expr {100.0 * [sta::max_slew_check_slack_limit]}] \
+                 [expr {100.0 * [sta::max_capacitance_check_slack_limit]}] $over]
+}
+
+# A net is routed again when its pins change, or when a cell on it is
+# moved, turned or resized.
+proc pin_list {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName]\
+                      [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc figure {handle name format value} {
+    puts $handle [format "%-26s $format" $name $value]
+}
+
+# ----------------------------------------------------------------------------
+# Timing as sign-off reads it
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+extract $run_dir/6_final.odb $run_dir/6_final
+read_db $run_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints func
+setup_rc
+set block [ord::get_db_block]
+read_spef -corner slow $run_dir/6_final_slow.spef
+read_spef -corner fast $run_dir/6_final_fast.spef
+
+summary extracted
+set setup_before [slack slow max]
+set hold_before  [slack fast min]
+lassign [limits] slew_before load_before fanout_before
+
+set reasons {}
+if {$setup_before < $eco_setup_margin} { lappend reasons "setup [format %.3f $setup_before] ns" }
+if {$hold_before < $eco_hold_margin}   { lappend reasons "hold [format %.3f $hold_before] ns" }
+if {$slew_before < $eco_electrical_margin} { lappend reasons "slew headroom [format %.1f $slew_before]%" }
+if {$load_before < $eco_electrical_margin} { lappend reasons "load headroom [format %.1f $load_before]%" }
+if {[llength $fanout_before]} { lappend reasons "fanout [lindex $fanout_before 0]" }
+puts "repair: [expr {[llength $reasons] ? [join $reasons {, }] : {none needed}}]"
+
+set added 0
+set resized 0
+set removed 0
+set diodes 0
+set rerouted 0
+set rounds 0
+set problems {}
+
+if {[llength $reasons]} {
+
+    # ------------------------------------------------------------------------
+    # Cells and nets before repair
+    # ------------------------------------------------------------------------
+
+    remove_fillers
+
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set net_pins [$net getName] [pin_list $net] }
+    }
+
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+
+    # ------------------------------------------------------------------------
+    # Repair
+    # ------------------------------------------------------------------------
+
+    # The edited nets carry no parasitics until they are extracted again, so
+    # the margins stand in for their wires.
+    if {$slew_before < $eco_electrical_margin || $load_before < $eco_electrical_margin
+        || [llength $fanout_before]} {
+        repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct
+
+    # ------------------------------------------------------------------------
+    # Legalisation of new and resized cells
+    # ------------------------------------------------------------------------
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+    puts "cells added $added, resized $resized, removed $removed"
+
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose -report_file_name $run_dir/reports/check_placement_eco.rpt
+    global_connect
+
+    # ------------------------------------------------------------------------
+    # Routing
+    # ------------------------------------------------------------------------
+
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [pin_list $net]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr rerouted
+    }
+    puts "nets to route again: $rerouted"
+
+    global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_eco.rpt
+
+    set drc_report $run_dir/reports/eco_drc.rpt
+    detailed_route \
+        -output_drc          $drc_report \
+        -droute_end_iter     $route_iterations \
+        -drc_report_iter_step 10 \
+        -verbose             1
+
+    # Rerouted nets can break the antenna rule again.
+    while {[check_antennas -report_file $run_dir/reports/antenna_eco.rpt] && $rounds < $antenna_rounds} {
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin
+        global_connect
+        detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+        incr rounds
+    }
+
+    set handle [open $drc_report]
+    set router_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]] && [[$inst getMaster] getName] eq $antenna_cell} { incr diodes }
+    }
+
+    # ------------------------------------------------------------------------
+    # Fill
+    # ------------------------------------------------------------------------
+
+    filler_placement $fill_cells
+    check_placement -verbose -report_file_name $run_dir/reports/check_placement_eco_fill.rpt
+    global_connect
+
+} else {
+    set handle [open $run_dir/reports/route.rpt]
+    regexp -line {^router_violations\s+(\d+)} [read $handle] -> router_violations
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $run_dir/reports/eco_grid_$net.rpt} result]} {
+        lappend problems "check_power_grid $net: $result"
+    }
+}
+set antennas [check_antennas -report_file $run_dir/reports/antenna_eco_final.rpt]
+if {$antennas} { lappend problems "$antennas nets break the antenna rule" }
+if {$router_violations} { lappend problems "$router_violations router violations" }
+
+# ----------------------------------------------------------------------------
+# Database and views
+# ----------------------------------------------------------------------------
+
+# An unrepaired database is copied as it was read.
+if {[llength $reasons]} {
+    write_db $run_dir/6_1_eco.odb
+} else {
+    file copy -force $run_dir/6_final.odb $run_dir/6_1_eco.odb
+}
+write_def $run_dir/6_1_eco.def
+write_verilog -remove_cells $fill_cells $run_dir/6_1_eco.v
+
+set handle [open $run_dir/6_1_eco.stream.json w]
+puts $handle [format {{"top": "%s", "def": "%s", "gds_out": "%s", "layer_map": "%s", "layer_properties": "%s", "lef": ["%s"], "gds": ["%s"]}} \
+    $top [file normalize $run_dir/6_1_eco.def] [file normalize $run_dir/6_1_eco.gds] \
+    $layer_map $platform_dir/sg13g2.lyp \
+    [join [list $tech_lef $cell_lef $sram_lef] {", "}] \
+    [join [list $cell_gds $sram_gds] {", "}]]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+
+if {[llength $reasons]} {
+    extract $run_dir/6_1_eco.odb $run_dir/6_1_eco
+    read_spef -corner slow $run_dir/6_1_eco_slow.spef
+    read_spef -corner fast $run_dir/6_1_eco_fast.spef
+} else {
+    foreach corner {nominal slow fast} {
+        file copy -force $run_dir/6_final_$corner.spef $run_dir/6_1_eco_$corner.spef
+    }
+}
+summary final
+set setup_after [slack slow max]
+set hold_after  [slack fast min]
+lassign [limits] slew_after load_after fanout_after
+
+if {$setup_after < 0} { lappend problems "setup [format %.3f $setup_after] ns at the slow corner" }
+if {$hold_after < 0}  { lappend problems "hold [format %.3f $hold_after] ns at the fast corner" }
+if {$slew_after < 0}  { lappend problems "a slew [format %.1f [expr {-$slew_after}]]% over its limit" }
+if {$load_after < 0}  { lappend problems "a load [format %.1f [expr {-$load_after}]]% over its limit" }
+foreach driver $fanout_after { lappend problems "fanout over its limit at [lindex $driver 0] ([lindex $driver 1])" }
+
+report_checks -path_delay max -scenes slow -group_path_count $report_paths \
+    -fields {slew capacitance fanout} -digits 3 > $run_dir/reports/eco_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count $report_paths \
+    -digits 3 >> $run_dir/reports/eco_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set summary [open $run_dir/reports/eco.rpt w]
+figure $summary repaired                 %12s   [expr {[llength $reasons] ? "yes" : "no"}]
+figure $summary setup_before_ns          %12.3f $setup_before
+figure $summary setup_after_ns           %12.3f $setup_after
+figure $summary hold_before_ns           %12.3f $hold_before
+figure $summary hold_after_ns            %12.3f $hold_after
+figure $summary slew_headroom_before_pct %12.1f $slew_before
+figure $summary slew_headroom_after_pct  %12.1f $slew_after
+figure $summary load_headroom_before_pct %12.1f $load_before
+figure $summary load_headroom_after_pct  %12.1f $load_after
+figure $summary fanout_over_before       %12d   [llength $fanout_before]
+figure $summary fanout_over_after        %12d   [llength $fanout_after]
+figure $summary cells_added              %12d   $added
+figure $summary cells_resized            %12d   $resized
+figure $summary cells_removed            %12d   $removed
+figure $summary diodes_added             %12d   $diodes
+figure $summary nets_rerouted            %12d   $rerouted
+figure $summary router_violations        %12d   $router_violations
+figure $summary antenna_rounds           %12d   $rounds
+figure $summary antenna_nets             %12d   $antennas
+foreach reason $reasons { puts $summary "reason: $reason" }
+foreach problem $problems { puts $summary "problem: $problem" }
+close $summary
+puts [exec cat $run_dir/reports/eco.rpt]
