@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   runs.rst : flow runs of the base revision
+   runs.rst : flow runs of both revisions
    ==========================================================================
 
 ================
@@ -22,6 +22,12 @@ clocks. A routed run gives its figures from extracted parasitics, an
 unrouted one from the placement estimate. The back-end runs start from the
 netlist with shared tie cells and a transform width of 11 bits, except
 ``cts-1``, which used a copy of the place-4 database.
+
+Runs whose names end in ``-f`` and a number are of the final revision
+(second-peak reporting, ``eco/tsa_final.patch``). They run in the base's
+outline, pins and grid, with the wire capacitance of the sign-off corners in
+every estimate (``eco/flow/rc.tcl``), so their figures before extraction
+read more pessimistic than the base's at the same stage.
 
 The table gives one row for each run that decided something.
 
@@ -46,6 +52,8 @@ route-5    GDS         +0.364    0.000      +0.008     0           0        1,06
 route-6    GDS         +0.367    0.000      +0.062     0           0        1,062,299       scan_out buffers, SRAM input hold cells
 route-7    GDS         +0.352    0.000      +0.063     0           0        1,063,061       a buffer per SRAM on shared input nets
 signoff-4  sign-off    +0.190    0.000      +0.061     0           0        1,063,061       complete run on route-7: SIGNOFF PASS
+signoff-5  sign-off    +0.190    0.000      +0.061     0           0        1,063,061       route-7 again with the updated limits: PASS
+place-f1   placement   +0.050    0.000      -0.487     0 (trial)   not run  1,000,426       final revision, 54.33% in the frozen outline
 =========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The records ``place-1.rst`` to ``place-5.rst``, ``cts-1.rst`` and

@@ -49,6 +49,10 @@ run views_tsa_final  make final-views
 run views_check_tsa_final make check-views-boundary
 wait
 
+# The running-maximum compare of each level, as its sign-off run timed it
+run compare_tsa       bash tests/compare_slack.sh build/signoff/tsa 'u_peak/max_power'
+run compare_tsa_final bash tests/compare_slack.sh build/signoff/tsa_final 'u_peak/rank_power'
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -63,7 +67,8 @@ for file in $LOGS/*.status; do
         failed+=("$name")
     fi
     case $name in
-        level_*) echo "$name: $(grep -E '^SIGNOFF ' "$LOGS/$name.log" | tail -1)" ;;
+        level_*)   echo "$name: $(grep -E '^SIGNOFF ' "$LOGS/$name.log" | tail -1)" ;;
+        compare_*) echo "$name: $(tail -1 "$LOGS/$name.log")" ;;
         *)       echo "$name: exit status $(cat "$file")" ;;
     esac
 done
