@@ -776,6 +776,20 @@ def case_second():
                     (bin_frequency(other), 0.3 * FULL_SCALE, phase)], FRAME)
         pure.append((len(case.frames) - 1, ("pair", main, other)))
 
+    # A weak steady tone with a one-hop full-scale burst far from it. The
+    # first frame clear of the burst ranks far lower than the frame before
+    # it, so a ranked entry that kept the burst's power or bin would give a
+    # second peak at the burst.
+    bursts = [(40, 170, 1 / 8), (200, 90, 1 / 32), (128, 20, 1 / 16),
+              (60, 230, 1 / 8), (250, 3, 1 / 16), (10, 135, 1 / 32)]
+    clear = []
+    for burst, weak, ratio in bursts:
+        steady = (bin_frequency(weak), ratio * FULL_SCALE, case.random.random())
+        case.chord([steady], HOP)
+        case.chord([steady, (bin_frequency(burst), (1 - ratio) * FULL_SCALE, case.random.random())], HOP)
+        case.chord([steady], 4 * HOP)
+        clear.append((len(case.frames) - 1, burst, weak))
+
     # A zero spectrum, then a flat one from an impulse on the first sample
     case.constant(0, 0, FRAME)
     zero_frame = len(case.frames) - 1
@@ -816,6 +830,12 @@ def case_second():
             raise AssertionError(f"second: second peak {second['k']} inside the exclusion")
         if stimulus[1:] == (100, 104) and (second["k"], second["local"]) != (105, 0):
             raise AssertionError(f"second: pair at 100 and 104 gave bin {second['k']}")
+
+    for index, burst, weak in clear:
+        before, after = case.frames[index - 1], case.frames[index]
+        if model.circular_distance(before["k0"], burst) > 1 or after["k0"] != weak:
+            raise AssertionError(f"second: burst at {burst} over bin {weak} gave peaks "
+                                 f"{before['k0']} and {after['k0']}")
 
     zero, flat = case.frames[zero_frame], case.frames[flat_frame]
     if (zero["second"]["k"], zero["second"]["flat"]) != (128, 1) or zero["p0"] != 0:
