@@ -354,6 +354,32 @@ check-grid:
 	fi
 	@grep "^FAIL  .*Metal5" $(CHECKS)/check_grid_case.log || { tail $(CHECKS)/check_grid_case.log; exit 1; }
 
+# The product_valid mutant of tsa_peak (the one the sign-off mutant check
+# leaves alive) must match the base at every port under the bin stream rules,
+# and tsa_fft must meet those rules. A miter with the power_first mutant must
+# give a counterexample at the ports.
+FORMAL := build/checks/formal
+
+.PHONY: check-mutant98
+check-mutant98:
+	@mkdir -p $(FORMAL)/mutants
+	sed -e "s/product_valid <= bin_valid && !flush;/product_valid <= 1'b1;/" \
+	    -e "s/^module tsa_peak$$/module tsa_peak_mutant/" rtl/tsa_peak.sv > $(FORMAL)/mutants/product_valid.sv
+	sed -e "s/(power_first || bin_power > max_power)/(1'b0 || bin_power > max_power)/" \
+	    -e "s/^module tsa_peak$$/module tsa_peak_mutant/" rtl/tsa_peak.sv > $(FORMAL)/mutants/power_first.sv
+	@for mutant in product_valid power_first; do \
+	    test $$(diff rtl/tsa_peak.sv $(FORMAL)/mutants/$$mutant.sv | grep -c '^>') -eq 2 \
+	        || { echo "mutant $$mutant was not applied"; exit 1; }; \
+	done
+	TSA_MUTANTS=$(FORMAL)/mutants sby -f -d $(FORMAL)/fft tests/formal/tsa_peak_mutant.sby fft
+	TSA_MUTANTS=$(FORMAL)/mutants sby -f -d $(FORMAL)/peak tests/formal/tsa_peak_mutant.sby peak
+	@echo "== power_first mutant (must fail)"
+	@if TSA_MUTANTS=$(FORMAL)/mutants sby -f -d $(FORMAL)/peak_first tests/formal/tsa_peak_mutant.sby peak_first \
+	        > $(FORMAL)/peak_first.log 2>&1; then \
+	    echo "the miter passed a visible mutant"; exit 1; \
+	fi
+	@grep "failed assertion tsa_peak_miter.outputs_held" $(FORMAL)/peak_first.log || { tail $(FORMAL)/peak_first.log; exit 1; }
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

@@ -81,6 +81,7 @@ step_final_mutants()  { signoff run signoff/tsa_final.toml --only mutants -j 1 -
 step_flow()           { make ci-flow; }
 step_xprop()          { make check-xprop; }
 step_final_flow()     { make final-ci-flow; }
+step_formal()         { make check-mutant98; }
 
 # ----------------------------------------------------------------------------
 # Model, vectors and the patch
@@ -94,9 +95,9 @@ step eco            make eco
 # Both levels side by side
 # ----------------------------------------------------------------------------
 
-chains=("function mutants" "final_function final_mutants" "flow xprop" "final_flow")
+chains=("function mutants" "final_function final_mutants" "flow xprop" "final_flow formal")
 if ((failed)); then
-    chains=("function mutants" "flow xprop")
+    chains=("function mutants" "flow xprop" "formal")
     for name in final_function final_mutants final_flow; do
         echo "not run: the patch or the vectors failed" > "$LOGS/$name.log"
         echo 1 > "$LOGS/$name.status"
@@ -107,7 +108,7 @@ for entry in "${chains[@]}"; do
 done
 wait
 
-for name in function mutants final_function final_mutants flow xprop final_flow; do
+for name in function mutants final_function final_mutants flow xprop final_flow formal; do
     status=1
     [[ -f $LOGS/$name.status ]] && status=$(cat "$LOGS/$name.status")
     rm -f "$LOGS/$name.status"
