@@ -380,6 +380,46 @@ check-mutant98:
 	fi
 	@grep "failed assertion tsa_peak_miter.outputs_held" $(FORMAL)/peak_first.log || { tail $(FORMAL)/peak_first.log; exit 1; }
 
+# The product_valid and rank_above mutants of the final tsa_peak (the two
+# that the sign-off mutant check leaves alive) must match it at every port
+# under the bin stream rules. The patch leaves tsa_fft as it is, so the
+# proof of those rules in check-mutant98 holds for the final revision. The
+# rank_above mutant is cut to entry 0, as in the mutated netlist. A miter
+# with a mutant that ranks a new bin above an entry of equal power must give
+# a counterexample at the ports.
+FINAL_MUTANTS := $(FORMAL)/final_mutants
+FINAL_PEAK    := $(FINAL_SRC)/rtl/tsa_peak.sv
+FINAL_FORMAL  := TSA_FINAL_RTL=$(FINAL_SRC)/rtl TSA_MUTANTS=$(FINAL_MUTANTS)
+
+.PHONY: check-final-mutants
+check-final-mutants: eco
+	@for file in rtl/tsa_pkg.sv rtl/tsa_clock_gate.sv $(filter rtl/tsa_fft%,$(RTL)); do \
+	    cmp -s $$file $(FINAL_SRC)/$$file || { echo "eco/tsa_final.patch changes $$file"; exit 1; }; \
+	done
+	@rm -rf $(FINAL_MUTANTS) && mkdir -p $(FINAL_MUTANTS)
+	sed -e "s/product_valid <= bin_valid && !flush;/product_valid <= 1'b1;/" \
+	    $(FINAL_PEAK) > $(FINAL_MUTANTS)/product_valid.step
+	sed -e "s/assign rank_above\[i\] = !rank_valid\[i\] ||/assign rank_above[i] = (i != 0 \&\& !rank_valid[i]) ||/" \
+	    $(FINAL_PEAK) > $(FINAL_MUTANTS)/rank_above.step
+	sed -e "s/(bin_power > rank_power\[i\])/(bin_power >= rank_power[i])/" \
+	    $(FINAL_PEAK) > $(FINAL_MUTANTS)/rank_tie.step
+	@for mutant in product_valid rank_above rank_tie; do \
+	    sed -e "s/^module tsa_peak$$/module tsa_peak_mutant/" $(FINAL_MUTANTS)/$$mutant.step > $(FINAL_MUTANTS)/$$mutant.sv; \
+	    test $$(diff $(FINAL_PEAK) $(FINAL_MUTANTS)/$$mutant.step | grep -c '^[<>]') -eq 2 \
+	        || { echo "mutant $$mutant did not change exactly one line"; exit 1; }; \
+	    test $$(diff $(FINAL_MUTANTS)/$$mutant.step $(FINAL_MUTANTS)/$$mutant.sv | grep -c '^[<>]') -eq 2 \
+	        || { echo "mutant $$mutant was not renamed"; exit 1; }; \
+	done
+	$(FINAL_FORMAL) sby -f -d $(FORMAL)/final_product_valid tests/formal/tsa_peak_final.sby product_valid
+	$(FINAL_FORMAL) sby -f -d $(FORMAL)/final_rank_above tests/formal/tsa_peak_final.sby rank_above
+	@echo "== final rank_tie mutant (must fail)"
+	@if $(FINAL_FORMAL) sby -f -d $(FORMAL)/final_rank_tie tests/formal/tsa_peak_final.sby rank_tie \
+	        > $(FORMAL)/final_rank_tie.log 2>&1; then \
+	    echo "the final miter passed a visible mutant"; exit 1; \
+	fi
+	@grep "failed assertion tsa_peak_final_miter.outputs_held" $(FORMAL)/final_rank_tie.log \
+	    || { tail $(FORMAL)/final_rank_tie.log; exit 1; }
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

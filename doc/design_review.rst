@@ -181,7 +181,7 @@ argument, model checks by their function in tests/test_model.py.
      - minor
      - The case fixes the second tone 90 degrees ahead at a frame's first
        sample. With the window of 2.3 every phase gives bin 105, not a local
-       maximum (specification 10.7).
+       maximum (specification 10.8).
      - Model check and final revision bench run ``second``.
    * - FR-4
      - The handoff table gave the second division nine cycles and left out

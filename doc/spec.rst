@@ -680,7 +680,30 @@ frame can show a peak record alone after a flush. A core reset empties the
 output FIFO and ends the steps as well. The ranked list needs no reset,
 because each frame's first bin empties it.
 
-10.7 Tests
+10.7 Size
+---------
+
+The final revision was planned at about 8% more logic than the base (33,500
+cells against 31,000). Its first synthesis (run place-f1) gave the figures
+below, so its planned size is corrected to about 47,400 logic cells. The
+sign-off size check takes twice the planned 33,500 cells (67,000) as the
+basis of its ceiling and allows 1.5 times that.
+
+===================================  ==============  ==============
+Figure                               Base            Final
+===================================  ==============  ==============
+logic cells after synthesis          44,581          47,427
+peak search, area (um²)              51,085          92,584
+netlist after scan (um², 9.1)        925,351         967,264
+utilization in the frozen outline    51.98%          54.33%
+size check's bound (cells)           93,000          100,500
+===================================  ==============  ==============
+
+The ranked list holds ten entries of 31 bits, against the 32 entries of 25
+bits that group maxima would take, which keeps the growth to 4.5% of the
+netlist, under the 56% ceiling of 9.1.
+
+10.8 Tests
 ----------
 
 The final revision's testbench runs the base revision's cases with the

@@ -23,23 +23,28 @@ proc extract {database prefix} {
     }
 }
 
-# Worst slew and load as headroom in percent of the limit, and the drivers
-# over their fanout limit. Sign-off counts no antenna diode as a load, and
-# neither does this.
+# Worst slew and load as headroom in percent of the limit, the drivers over
+# their fanout limit, and the drivers that are over only by their antenna
+# diodes. Sign-off counts no diode as a load.
 proc limits {} {
     utl::teeStringBegin
     report_check_types -max_fanout -violators -no_line_splits
     set text [utl::teeStringEnd]
     set over {}
+    set diode_only {}
     foreach {-> pin limit} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+\s+-?\d+ \(VIOLATED\)} $text] {
         set loads 0
         foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"] {
             if {[get_property [get_cells -of_objects $load] ref_name] ne $::antenna_cell} { incr loads }
         }
-        if {$loads > $limit} { lappend over "$pin $loads" }
+        if {$loads > $limit} {
+            lappend over "$pin $loads"
+        } else {
+            lappend diode_only $pin
+        }
     }
     return [list [expr {100.0 * [sta::max_slew_check_slack_limit]}] \
-                 [expr {100.0 * [sta::max_capacitance_check_slack_limit]}] $over]
+                 [expr {100.0 * [sta::max_capacitance_check_slack_limit]}] $over $diode_only]
 }
 
 # A net is routed again when its pins change, or when a cell on it is
@@ -76,7 +81,7 @@ read_spef -corner fast $run_dir/6_final_fast.spef
 summary extracted
 set setup_before [slack slow max]
 set hold_before  [slack fast min]
-lassign [limits] slew_before load_before fanout_before
+lassign [limits] slew_before load_before fanout_before diode_only
 
 set reasons {}
 if {$setup_before < $eco_setup_margin} { lappend reasons "setup [format %.3f $setup_before] ns" }
@@ -118,13 +123,24 @@ if {[llength $reasons]} {
     # Repair
     # ------------------------------------------------------------------------
 
-    # The edited nets carry no parasitics until they are extracted again, so
-    # the margins stand in for their wires.
+    # Design repair counts antenna diodes as fanout. Nets over their limit
+    # only by their diodes are held, because a buffer there can take gates
+    # away from the diodes that protect them.
     if {$slew_before < $eco_electrical_margin || $load_before < $eco_electrical_margin
         || [llength $fanout_before]} {
+        set held {}
+        if {[llength $diode_only]} { set held [get_nets -of_objects [get_pins $diode_only]] }
+        if {[llength $held]} { set_dont_touch $held }
         repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+        if {[llength $held]} { unset_dont_touch $held }
     }
-    repair_timing -setup -setup_margin $eco_setup_margin
+
+    # The edited nets carry no parasitics until they are extracted again, so
+    # the margins stand in for their wires. The global routes that the
+    # incremental router takes from the database do not join every net's
+    # pins, and rebuffering stopped on one (RSZ-0074 on _22699_), so setup is
+    # mended by sizing, pin swaps and buffer removal alone.
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct
 
     # ------------------------------------------------------------------------

@@ -28,9 +28,13 @@ set util_floor         0.0
 
 # Estimates and repair use the wire capacitance of the sign-off corners
 # (eco/flow/rc.tcl), and the routed database is repaired once more on the
-# sign-off extraction, so the base's 0.20 ns and 15% allowances for the
-# extraction gap are not needed here.
-set setup_margin       0.05
+# sign-off extraction, so the base's 15% allowance for the extraction gap is
+# cut to 5%. Setup keeps 0.15 ns after the tree: in route-f1 the exclusion
+# test's path to second_power read +0.051 ns there and -0.059 ns on the
+# sign-off extraction, which on a long net differs from the estimate by more
+# than the capacitance scale, and the repair stage can only resize and swap
+# pins (eco/flow/repair.tcl).
+set setup_margin       0.15
 set electrical_margin  5
 
 # ----------------------------------------------------------------------------
