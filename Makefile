@@ -328,6 +328,10 @@ $(FINAL)/6_1_eco.odb: $(FINAL)/repair.digest
 $(FINAL)/6_1_eco.gds: $(FINAL)/gds.digest
 	$(call final_stage,6_gds,klayout -zz -r flow/gds.py -rd manifest=$(FINAL)/6_1_eco.stream.json)
 
+.PHONY: final-picture
+final-picture: $(FINAL)/6_1_eco.gds
+	$(call final_stage,6_picture,klayout -zz -r flow/picture.py -rd manifest=$(FINAL)/6_1_eco.stream.json -rd image=runs/layout_final.png)
+
 # Both modes' constraints and the floorplan check on the final revision's
 # placement, then the early sign-off run. The must-fail cases of these
 # checks run on the base.
@@ -484,16 +488,13 @@ check-views-boundary:
 # Sign-off
 # ============================================================================
 
-# Everything from the RTL to the GDS, the sign-off command on it, and the
-# project's own checks on the stitched database and the netlists. The
-# command's verdict is the sign-off; the checks cover what it does not judge.
+# Both levels from the RTL to the GDS, the sign-off command on each level and
+# every own check of both, ending with one line that says whether all passed.
+# The command's verdicts are the sign-off; the checks cover what it does not
+# judge.
 .PHONY: signoff
-# The own checks run on the final netlist: the chains of the routed
-# database and the netlist that finish.tcl writes without fill.
-signoff: $(BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/tsa.toml
-	$(MAKE) check-scan SCAN_DB=$(BUILD)/6_final.odb
-	$(MAKE) check-xprop XPROP_NETLIST=$(BUILD)/6_final.v
+signoff: $(BUILD)/6_final.gds $(FINAL)/6_1_eco.gds
+	bash tests/run_signoff.sh
 
 # ============================================================================
 # Housekeeping

@@ -60,5 +60,24 @@ stage ran with buffering off.
 - The tree stage keeps 0.15 ns of setup margin (``eco/flow/settings.tcl``),
   about the error seen on this path, so that buffering fixes it before
   routing (route-f2).
-- The repair stage makes the global routes afresh before its incremental
-  session, so that it can buffer (tried on this database, section 4).
+- The repair stage keeps buffering off. Two trials on this database tried
+  to let it buffer (section 4) and both failed.
+
+4. Trials of a buffering repair
+===============================
+
+Both ran on a copy of this run's filled database with a setup margin of
+0.15 ns, from scratch copies of the repair script, and neither is in the
+flow:
+
+- Global routes made afresh (``global_route``) before the incremental
+  session: rebuffering still stopped, on another net.
+
+  .. code-block:: text
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_56176_/Y'
+     and net '_16518_' at grid (306000, 846000): found route to 2 pins, expected 3
+
+- No incremental session during the repair, so that the resizer works on
+  the placement's Steiner trees: the resizer stopped with a segmentation
+  fault (``Signal 11 received``) in its first buffering move.
