@@ -133,7 +133,12 @@ foreach inst $srams {
     foreach iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         lassign [$iterm getAvgXY] ok pin_x pin_y
-        set loads [lmap load [[$iterm getNet] getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
+        # Antenna diodes that routing adds beside the flop are not loads.
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            lappend loads $load
+        }
         # Spectrum banks leave their top ten bits unread.
         if {![llength $loads] && ![llength [[$iterm getNet] getBTerms]]} continue
         incr bits
@@ -290,7 +295,8 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
         incr scan
-    } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
+    } elseif {[string match sg13g2_df* $master]
+              || ([string match sg13g2_dl* $master] && ![string match sg13g2_dlygate* $master])} {
         lappend plain [string map {\\ {}} [$inst getName]]
     }
 }
