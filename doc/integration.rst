@@ -236,14 +236,15 @@ pattern unaltered in the project's netlist simulation of route-7.
 6. Sign-off Scope
 =================
 
-The sign-off command passed on route-7 (signoff-4), but it does not judge
-everything. The DRC and LVS runs treat each SRAM as a black box, so the
-SRAMs' insides are the kit's. Density was not checked, and the chip's fill
-must bring every layer over the block within the kit's density rules.
-Antennas at the SRAM edges are not judged by the command. The project's
-stricter antenna deck found no marker on the route-7 GDS. The command does
-not compare the Liberty models with the layout, which the view check does
-within the limits of section 4.2.
+The sign-off command passed on route-7 (signoff-4 and signoff-5), but it
+does not judge everything. The DRC and LVS runs treat each SRAM as a black
+box, so the SRAMs' insides are the kit's. Density was not checked, and the
+chip's fill must bring every layer over the block within the kit's density
+rules. Antennas at the SRAM edges are not judged by any check, because the
+SRAM abstract carries no antenna gate area. The flow places a diode at
+every SRAM input and at every gate that an SRAM output drives. The command
+does not compare the Liberty models with the layout, which the view check
+does within the limits of section 4.2.
 
 7. Revisions
 ============
@@ -261,5 +262,6 @@ that revision's files (``tsa.*`` or ``tsa_final.*``) and never both. The
 view check compares the final revision's LEF pins with the base revision's
 and fails on any difference. The final revision's timing models are its
 own and must replace the base models together with its GDS, netlist and
-SPEF. The final revision's views have not been built yet, and every
-figure in these notes is the base revision's.
+SPEF. The final revision's views of route-f2 pass the view check, with its
+LEF pins and size equal to the base's. Every other figure in these notes is
+the base revision's.

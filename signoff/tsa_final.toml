@@ -106,6 +106,17 @@ stage  = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched in the layout"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis changed
+# ----------------------------------------------------------------------------
+
+# Every update of the ranked list sets entry 0's valid bit and nothing
+# clears it. The flop has no reset, so synthesis replaces it by its value 1,
+# and the RTL differs from the netlist only in that bit's power-up value.
+[[retimed]]
+registers = ["u_peak.rank_valid[0]"]
+reason    = "entry 0's valid bit is set by every list update and never cleared, so synthesis keeps it as the constant 1"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
