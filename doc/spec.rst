@@ -476,7 +476,8 @@ compared below (run signoff-4).
 Figure                         Cells           Basis
 =============================  ==============  ==============================
 planned size, as corrected     about 45,000    logic cells, W = 11
-synthesized netlist            47,159          all cells after mapping
+synthesized netlist            44,581          logic cells, buffers and ties
+                                               aside (47,159 in all)
 size check's bound             93,000          1.5 x 62,000
 =============================  ==============  ==============================
 

@@ -3,9 +3,9 @@
    place-f1.rst : first synthesis and placement of the final revision
    ==========================================================================
 
-=========================================================
+=============================================================
 Run place-f1: Final Revision, First Synthesis and Placement
-=========================================================
+=============================================================
 
 1. Result
 =========

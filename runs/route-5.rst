@@ -3,9 +3,9 @@
    route-5.rst : frozen outline, capture flops at the pin edge
    ==========================================================================
 
-=====================================================
+========================================================
 Run route-5: Frozen Outline, Capture Flops at the Pins
-=====================================================
+========================================================
 
 1. Result
 =========

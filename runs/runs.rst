@@ -31,40 +31,50 @@ read more pessimistic than the base's at the same stage.
 
 The table gives one row for each run that decided something.
 
-=========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
-Run        Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow    DRC      Area (um²)      Note
-=========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
-place-1    placement   -6.898    -3188.099  +0.058     not routed  not run  not recorded    repair_design alone, slow fanout trees
-place-2    placement   -0.246    -1.091     -0.156     not routed  not run  not recorded    setup repair leaves a chain of 28 buffers
-place-3    placement   -0.009    -0.011     -0.005     not routed  not run  not recorded    chains removed, SRAMs placed by odb
-place-4    placement   +0.067    0.000      -0.282     not routed  not run  1,086,572       timing-driven global placement, adopted
-cts-1      tree        -0.062    --         -0.111     not routed  not run  not recorded    trial trees, buffer distance 200 um adopted
-place-5    placement   -0.003    -0.003     -0.466     not routed  not run  952,043         width 11, shared ties, adopted
-route-1    tree        -0.024    -0.032     +0.054     not routed  not run  1,040,905       scan_en on one net, stopped at global route
-route-2    GDS         +0.040    0.000      +0.009     0           0        1,056,150       first GDS, one antenna net left
-signoff-1  sign-off    -0.287    -0.362     -0.055     0           stopped  1,056,150       route-2 judged by signoff run, extracted
-route-3    GDS         +0.182    0.000      +0.006     0           0        1,058,635       hold margin 0.10, tap names apart, no antenna
-signoff-2  sign-off    -0.011    -0.011     +0.001     0           1        1,058,635       route-3 judged by signoff run, extracted
-route-4    GDS         +0.180    0.000      +0.031     0           0        1,062,228       frozen RTL; outline 51.98% became the freeze
-signoff-3  sign-off    -0.010    -0.010     +0.030     0           0        1,062,228       first complete run, on route-4
-place-6    placement   +0.014    0.000      -0.505     not routed  not run  949,897         frozen outline, capture flops at the pins
-route-5    GDS         +0.364    0.000      +0.008     0           0        1,061,050       capture flops at pins, setup margin 0.2 ns
-route-6    GDS         +0.367    0.000      +0.062     0           0        1,062,299       scan_out buffers, SRAM input hold cells
-route-7    GDS         +0.352    0.000      +0.063     0           0        1,063,061       a buffer per SRAM on shared input nets
-signoff-4  sign-off    +0.190    0.000      +0.061     0           0        1,063,061       complete run on route-7: SIGNOFF PASS
-signoff-5  sign-off    +0.190    0.000      +0.061     0           0        1,063,061       route-7 again with the updated limits: PASS
-place-f1   placement   +0.050    0.000      -0.487     0 (trial)   not run  1,000,426       final revision, 54.33% in the frozen outline
-=========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
+==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
+Run         Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow    DRC      Area (um²)      Note
+==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
+place-1     placement   -6.898    -3188.099  +0.058     not routed  not run  not recorded    repair_design alone, slow fanout trees
+place-2     placement   -0.246    -1.091     -0.156     not routed  not run  not recorded    setup repair leaves a chain of 28 buffers
+place-3     placement   -0.009    -0.011     -0.005     not routed  not run  not recorded    chains removed, SRAMs placed by odb
+place-4     placement   +0.067    0.000      -0.282     not routed  not run  1,086,572       timing-driven global placement, adopted
+cts-1       tree        -0.062    --         -0.111     not routed  not run  not recorded    trial trees, buffer distance 200 um adopted
+place-5     placement   -0.003    -0.003     -0.466     not routed  not run  952,043         width 11, shared ties, adopted
+route-1     tree        -0.024    -0.032     +0.054     not routed  not run  1,040,905       scan_en on one net, stopped at global route
+route-2     GDS         +0.040    0.000      +0.009     0           0        1,056,150       first GDS, one antenna net left
+signoff-1   sign-off    -0.287    -0.362     -0.055     0           stopped  1,056,150       route-2 judged by signoff run, extracted
+route-3     GDS         +0.182    0.000      +0.006     0           0        1,058,635       hold margin 0.10, tap names apart, no antenna
+signoff-2   sign-off    -0.011    -0.011     +0.001     0           1        1,058,635       route-3 judged by signoff run, extracted
+route-4     GDS         +0.180    0.000      +0.031     0           0        1,062,228       frozen RTL; outline 51.98% became the freeze
+signoff-3   sign-off    -0.010    -0.010     +0.030     0           0        1,062,228       first complete run, on route-4
+place-6     placement   +0.014    0.000      -0.505     not routed  not run  949,897         frozen outline, capture flops at the pins
+route-5     GDS         +0.364    0.000      +0.008     0           0        1,061,050       capture flops at pins, setup margin 0.2 ns
+route-6     GDS         +0.367    0.000      +0.062     0           0        1,062,299       scan_out buffers, SRAM input hold cells
+route-7     GDS         +0.352    0.000      +0.063     0           0        1,063,061       a buffer per SRAM on shared input nets
+signoff-4   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       complete run on route-7: SIGNOFF PASS
+signoff-5   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       route-7 again with the updated limits: PASS
+place-f1    placement   +0.050    0.000      -0.487     0 (trial)   not run  1,000,426       final revision, 54.33% in the frozen outline
+route-f1    GDS         -0.051    -0.130     +0.023     0           0        1,117,021       sign-off extraction; exclusion test path fails
+route-f2    GDS         +0.131    0.000      +0.024     0           0        1,116,469       setup margin 0.15 ns after the tree
+signoff-f1  sign-off    +0.131    0.000      +0.024     0           stopped  1,116,469       route-f2: rtl check fails on a constant bit
+signoff-f2  sign-off    +0.131    0.000      +0.024     0           0        1,116,486       complete run on route-f2: SIGNOFF PASS
+==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
-The records ``place-1.rst`` to ``place-5.rst``, ``cts-1.rst`` and
-``route-1.rst`` onwards beside this file give each run's cause, fix and
-figures; place-6 is described in ``route-5.rst``, whose placement it is. ``signoff-1.rst`` onwards give the sign-off command's figures for
-route-2, route-3, route-4 and route-7, which are worse than the flow's own: its
-parasitics are extracted afresh, and its first attempt also uncovered nets
-whose names clashed with cells. The DRC column of a sign-off row is the kit's
-deck (the DRC run of signoff-1 was stopped unfinished to free the cores for
-signoff-2); that of a flow row is the router's own count.
+The figures of the final revision's route rows come from its repair stage,
+which extracts as the sign-off command does. The records ``place-1.rst`` to
+``place-5.rst``, ``cts-1.rst`` and ``route-1.rst`` onwards beside this file
+give each run's cause, fix and figures; place-6 is described in
+``route-5.rst``, whose placement it is. ``signoff-1.rst`` onwards give the
+sign-off command's figures for route-2, route-3, route-4 and route-7, which
+are worse than the flow's own: its parasitics are extracted afresh, and its
+first attempt also uncovered nets whose names clashed with cells. The DRC
+column of a sign-off row is the kit's deck (the DRC run of signoff-1 was
+stopped unfinished to free the cores for signoff-2, and signoff-f1 was
+stopped before its DRC ended); that of a flow row is the router's own count.
+The final revision's records are ``place-f1.rst``, ``route-f1.rst``,
+``route-f2.rst``, ``signoff-f1.rst`` and ``signoff-f2.rst``, and the base's
+last run is ``signoff-5.rst``.
 
 ``signoff.csv`` beside this file is written by ``signoff run
-signoff/tsa.toml --record`` and is committed as that run (signoff-4) wrote
-it.
+signoff/NAME.toml --record`` and is committed as those runs wrote it: the
+rows of ``tsa`` by signoff-4, the rows of ``tsa_final`` by signoff-f2.

@@ -13,3 +13,17 @@ tsa,setup_slack_ns,0.190393
 tsa,synth_cells,47159
 tsa,timed_endpoints,38686
 tsa,wire_length_um,2.21099e+06
+tsa_final,bench_spectrum_cycles,256
+tsa_final,cell_area_um2,1.11649e+06
+tsa_final,core_area_um2,2.07718e+06
+tsa_final,die_area_um2,2.16735e+06
+tsa_final,excepted_endpoints,892
+tsa_final,exceptions,32
+tsa_final,hold_slack_ns,0.023854
+tsa_final,max_delays_ns,27.272
+tsa_final,period_ns,7.272
+tsa_final,power_mw,148.868
+tsa_final,setup_slack_ns,0.131091
+tsa_final,synth_cells,50355
+tsa_final,timed_endpoints,39946
+tsa_final,wire_length_um,2.38771e+06
