@@ -565,7 +565,8 @@ netlist is at or below 52% is 1803.06 x 1202.04 um (a height of 318 rows),
 where it stands at 51.98%. ``flow/floorplan.tcl`` fixes that outline
 (``frozen_rows``) for every later netlist, and its report gives beside it the
 die that 52% would give the netlist in hand (``sized_die_um``). The final
-revision's netlist must come to about 56% in the same outline.
+revision's netlist must come to at most 56% in the same outline; it is at
+54.33% (10.7).
 
 From the freeze on, every change to ``rtl/`` names its reason (a report, a
 review finding or a failing test) in its commit message.
