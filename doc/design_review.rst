@@ -78,15 +78,15 @@ argument, model checks by their function in tests/test_model.py.
      - Model check of record fields at W = 14; every bench run decodes all
        fields at W = 12.
    * - DR-7
-     - Final revision: bins leave in bit-reversed order, so an exclusion test
-       against the running maximum kept a wrong second peak for a third of
-       single tones.
+     - Final revision: because bins leave in bit-reversed order, an exclusion
+       test against the running maximum kept a wrong second peak for a third
+       of single tones.
      - serious
      - The plan kept group maxima of 8 bins (32 entries of 25 bits) and read
        the partly excluded groups again. The final revision keeps a ranked
-       list of the ten strongest bins instead (10 entries of 31 bits), which
-       is exact because the exclusion holds nine bins, and needs no re-read
-       (specification 10.2).
+       list of the ten strongest bins instead (10 entries of 31 bits). The
+       list is exact because the exclusion holds nine bins, and it needs no
+       re-read (specification 10.2).
      - Model check of the ranked list against the definition; final revision
        bench runs ``second`` (single tones in 1/8-bin steps, two tones) and
        ``tones``.
@@ -149,7 +149,7 @@ argument, model checks by their function in tests/test_model.py.
      - Bench run ``config``; model check of configuration timing.
    * - SR-5
      - Final revision: a second tone on the slope of a stronger one is not a
-       local maximum, so a local-maximum test rejects the bin that the
+       local maximum. A local-maximum test therefore rejects the bin that the
        requirements ask for.
      - serious
      - The strongest bin more than four bins away is always reported, with
@@ -163,7 +163,7 @@ argument, model checks by their function in tests/test_model.py.
        promised, two such flushes would leave four entries promised, and every
        later hop would be dropped until a core reset.
      - serious
-     - A flush withdraws the promises of every suppressed record
+     - A flush withdraws the promises of all suppressed records
        (specification 6.2, 10.6).
      - Final revision bench run ``second`` (six flushes across the second
        peak's steps, then ``m_axis_tready`` low for six hops, which must admit
@@ -176,12 +176,12 @@ argument, model checks by their function in tests/test_model.py.
        (specification 10.6).
      - Final revision bench run ``core_reset``.
    * - FR-3
-     - Two tones at bins 100 and 104 with no stated relative phase: with a
+     - Two tones at bins 100 and 104 had no stated relative phase. With a
        narrower window at 180 degrees, bin 105 becomes a local maximum.
      - minor
-     - The case fixes the second tone 90 degrees ahead at a frame's first
-       sample. With the window of 2.3 every phase gives bin 105, not a local
-       maximum (specification 10.8).
+     - The case places the second tone 90 degrees ahead at the first sample of
+       a frame. With the window of 2.3, every phase gives bin 105, not a
+       local maximum (specification 10.8).
      - Model check and final revision bench run ``second``.
    * - FR-4
      - The handoff table gave the second division nine cycles and left out
@@ -191,9 +191,9 @@ argument, model checks by their function in tests/test_model.py.
        division 23 to 30, record 31 (specification 10.4).
      - Final revision bench, every run (record timing against the model).
    * - FR-5
-     - With frames back to back, the next frame's first bin empties the list
-       at the end of cycle 0, while the main peak still needs k0 and P0 up to
-       cycle 15.
+     - With frames back to back, the first bin of the next frame empties the
+       list at the end of cycle 0, while the main peak still needs k0 and P0
+       up to cycle 15.
      - minor
      - k0 and P0 are held in cycle 0 with k2 and P2 (specification 10.4).
      - Final revision bench run ``pingpong``.

@@ -19,7 +19,8 @@ The block exists in two revisions with the same outline, pins and power
 grid (section 7). ``make views`` writes the views of one revision from its
 routed database into the folder ``views`` of the run, named after the
 revision (``NAME`` below is ``tsa`` or ``tsa_final``). The macro, cell and
-module inside every view are named ``tsa`` in both revisions.
+module inside each view are named ``tsa`` in both revisions. The views are
+the files below.
 
 =========================  ==============================================================
 File                       Content
@@ -38,11 +39,11 @@ File                       Content
 ``NAME_shift.sdc``         block constraints, scan shift mode
 =========================  ==============================================================
 
-The parasitics come from one extraction with the kit's OpenRCX rules and
-the cut resistances of the technology LEF, the same as the sign-off
-command's. The slow and fast files differ from the nominal one only in their
-``*C_UNIT`` line. On route-7 the nominal file equals the sign-off run's
-(signoff-4) apart from its date.
+The parasitics come from one extraction with the OpenRCX rules of the kit
+and the cut resistances of the technology LEF, as in the sign-off command.
+The slow and fast files differ from the nominal one only in their
+``*C_UNIT`` line. On route-7 the nominal file equals that of the sign-off
+run (signoff-4) apart from its date.
 
 Each Liberty model is written in an OpenROAD session with that corner alone,
 from the block's functional constraints with no driving cell on
@@ -51,10 +52,10 @@ beside the views (``NAME_func_views.sdc``, ``NAME_shift_views.sdc``). The
 two mode SDCs are written from them after extraction at the slow corner, so
 their port budgets name the reference registers chosen there (section 4).
 
-The project's view check (``tests/check_views.py``) reads the views back
-against the database. On the route-7 views it passes every item, and a LEF
-with one pin moved to the wrong edge or a Liberty without one hold arc fails
-it.
+The view check of the project (``tests/check_views.py``) reads the views
+back against the database. It passes all items on the route-7 views. A LEF
+with one pin moved to the wrong edge or a Liberty model without one hold arc
+fails it.
 
 2. Pins
 =======
@@ -62,9 +63,9 @@ it.
 2.1 Signal pins
 ---------------
 
-Every signal pin is a rectangle 0.2 um wide and 1.0 um deep at the die edge.
-The table below summarizes the pins by edge from route-7. The exact
-positions stand in ``NAME.lef`` and are the same in both revisions.
+Each signal pin is a rectangle 0.2 um wide and 1.0 um deep at the die edge.
+The table below gives the pins of route-7 by edge. The exact positions are
+in ``NAME.lef`` and are the same in both revisions.
 
 =======  =========  ===========================================  ===================
 Edge     Layer      Pins                                         Span (um)
@@ -80,22 +81,23 @@ south    Metal4     ``scan_in[8:0]``, ``scan_en``,               x 917.8 to 1340
 north    ·          none                                         ·
 =======  =========  ===========================================  ===================
 
-The south pins stand in the gap between the south row's SRAMs. The chip
-must reach each pin on its own layer from outside the die, and it may route
-over the block on TopMetal2 only.
+The south pins are placed in the gap between the SRAMs of the south row.
+The chip must reach each pin on the layer of that pin from outside the die.
+It may route over the block on TopMetal2 only.
 
 2.2 Supply pins and the chip's straps
 -------------------------------------
 
-``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 2.2 um wide, which run
-south to north over the whole height at a pitch of 75.6 um (23 for VDD
-from x = 66.76 um, 24 for VSS from x = 28.96 um, centres alternating). The
-SRAM supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined inside the block.
+``VDD`` and ``VSS`` are the TopMetal1 stripes of the block. The stripes are
+2.2 um wide and run south to north over the whole height at a pitch of
+75.6 um, with their centres alternating (23 for VDD from x = 66.76 um and 24
+for VSS from x = 28.96 um). The SRAM supplies (``VDD!``, ``VDDARRAY!``,
+``VSS!``) are joined inside the block.
 
 The chip is expected to join the stripes with TopMetal2 straps running west
 to east across the block, VDD and VSS alternating every 150 um, with a via
-array at every crossing. The block's static IR analysis fed each rail only
-at these crossings, taken as ideal supplies:
+array at every crossing. The static IR analysis of the block fed each rail
+only at these crossings, taken as ideal supplies:
 
 =======  =========================  ==============================
 Rail     Straps at y (um)           Feed points
@@ -105,16 +107,17 @@ VSS      240, 540, 840, 1140        96 (4 straps x 24 stripes)
 =======  =========================  ==============================
 
 At the workload's 145.6 mW the drop inside the block was 0.29% of the
-supply (3.5 mV) on the worse rail (signoff-4). The block's share of the
-chip's drop budget is 3% of the supply on each rail. The chip's own drop up
-to the crossings comes on top, and a coarser strap pitch raises the block's
-share.
+supply (3.5 mV) on the worse rail (signoff-4). The share of the block in the
+drop budget of the chip is 3% of the supply on each rail. The drop in the
+chip up to the crossings comes on top of this, and a coarser strap pitch
+raises the share of the block.
 
 3. Clocks and Resets
 ====================
 
-The two clocks are asynchronous. Every crossing between them is held inside
-the block, so the chip needs no constraint between them beyond its own.
+The two clocks are asynchronous. All crossings between them are held inside
+the block, so the chip needs no constraint between them beyond its own. The
+clocks are listed below.
 
 ============  ===========  =========  ==================================================
 Clock         Frequency    Pin        Clock tree latency, slow corner (route-7, model)
@@ -127,16 +130,16 @@ In shift mode both clocks run at 25 MHz. The latencies are the Liberty's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 ``rst_core_n`` and ``rst_ddc_n`` are active low. Each is asserted
-asynchronously and released synchronously to its own clock inside the block
-(``tsa_reset_sync``), so the chip may drive them from any source without a
-synchronizer. ``rst_core_n`` also clears the ``clk_ddc`` side through that
-side's reset synchronizer. The release must reach the synchronizer within
-one core period (7.272 ns), and the Liberty states that bound as a setup arc
-to each clock with no hold arc. After a reset of either domain the block
-flushes its sample FIFO, and ``s_axis_tready`` rises a few ``clk_ddc``
-cycles after the later release. In shift mode (``test_mode`` high) the
-synchronizers are bypassed, and the tester must release the resets with the
-clocks stopped.
+asynchronously and released synchronously to the clock of its domain inside
+the block (``tsa_reset_sync``). The chip may therefore drive them from any
+source without a synchronizer. ``rst_core_n`` also clears the ``clk_ddc``
+side through the reset synchronizer of that side. The release must reach the
+synchronizer within one core period (7.272 ns), and the Liberty model states
+that bound as a setup arc to each clock with no hold arc. After a reset of
+either domain the block flushes its sample FIFO, and ``s_axis_tready`` rises
+a few ``clk_ddc`` cycles after the later release. In shift mode
+(``test_mode`` high) the synchronizers are bypassed, and the tester must
+release the resets with the clocks stopped.
 
 4. Timing at the Ports
 ======================
@@ -145,11 +148,11 @@ clocks stopped.
 -----------
 
 The port budgets below count from the mean clock arrival at the block's
-registers. The block meets its side with the input delays and output
-delays given. The chip must deliver each input no later than the input
-delay and no earlier than the minimum after that mean arrival, and it has
-the output delay to capture each output before the next edge. Every stream
-port is registered next to its pin.
+registers. The block meets its side with the input and output delays
+given. The chip must deliver each input no later than the input delay and
+no earlier than the minimum after that mean arrival. It has the output delay
+to capture each output before the next edge. Each stream port is registered
+next to its pin.
 
 ================================  ==========  ==============  ==============
 Ports                             Clock       Input delay     Output delay
@@ -160,7 +163,8 @@ Ports                             Clock       Input delay     Output delay
 ``s_axis_tready``                 clk_ddc     ·               5.0 / 0.0
 ``m_axis_tdata``, ``_tvalid``     clk_core    ·               3.6 / 0.0
 ``m_axis_tready``                 clk_core    3.6 / 0.0       ·
-``scan_in[7:0]``, ``scan_out``    clk_core    1.8 / 0.0       1.8 / 0.0
+``scan_in[7:0]``,                 clk_core    1.8 / 0.0       1.8 / 0.0
+``scan_out[7:0]``
 ``scan_in[8]``, ``scan_out[8]``   clk_ddc     3.1 / 0.0       3.1 / 0.0
 ================================  ==========  ==============  ==============
 
@@ -179,17 +183,17 @@ the streams keep their functional budgets.
 The models hold a setup and a hold arc for every data input, a
 clock-to-output table for every stream output, and the clock tree path of
 each clock. The chip must time them with propagated clocks, because with
-ideal clocks OpenSTA takes the clock tree path out of the
-clock-to-output arcs. The view check compared each model with the block's
-own timing (same SDC, the corner's SPEF) on route-7. The points below hold
+ideal clocks OpenSTA takes the clock tree path out of the clock-to-output
+arcs. The view check compared each model with the timing of the block itself
+(the same SDC and the SPEF of the corner) on route-7. The points below hold
 for those models.
 
 - The models carry no OCV derate, because write_timing_model leaves the
   constraints' derates aside. With the 5% derates the block reads up to
   0.198 ns worse on input checks and 0.095 ns later at the outputs than
   the slow model (0.081 and 0.043 ns at the fast corner). The chip must
-  therefore derate the macro's delay and check arcs as it derates its own
-  cells.
+  therefore derate the delay and check arcs of the macro in the same way as
+  its other cells.
 - Each output has one clock-to-output table, made from the latest path,
   which the chip also reads for hold. The block's derated earliest output
   is up to 0.180 ns earlier than the slow model's and 0.078 ns earlier than
@@ -200,8 +204,8 @@ for those models.
   (slow) and 0.019 ns (fast), because the model drives the net's lumped
   capacitance where the block's timer reduces the extracted RC net.
 - The input checks include the delay of the assumed ``sg13g2_buf_4`` into
-  each pin. The chip adds its own driver, so the models read that delay
-  (at most 0.05 ns, on ``m_axis_tready``) pessimistic for setup and
+  each pin. Because the chip adds its driver as well, the models read that
+  delay (at most 0.05 ns, on ``m_axis_tready``) pessimistic for setup and
   optimistic for hold.
 - ``scan_en``, ``test_mode`` and ``scan_out`` have no arcs, since the
   functional mode holds the test pins low and ``scan_out`` is gated low by
@@ -213,9 +217,9 @@ for those models.
 5. Scan
 =======
 
-Every flop is a scan flop. The nine chains are stitched in the layout, and
-no chain mixes clocks, so no lockup latch is needed. The lengths below are
-those of route-7 (stitch report of the base run).
+All flops are scan flops. The nine chains are stitched in the layout.
+Because no chain mixes clocks, no lockup latch is needed. The lengths below
+are those of route-7 (stitch report of the base run).
 
 =======  ==========  ======  ==========  ===========
 Chain    Clock       Flops   Input       Output
@@ -238,30 +242,30 @@ pattern unaltered in the project's netlist simulation of route-7.
 
 The sign-off command passed on route-7 (signoff-4 and signoff-5), but it
 does not judge everything. The DRC and LVS runs treat each SRAM as a black
-box, so the SRAMs' insides are the kit's. Density was not checked, and the
-chip's fill must bring every layer over the block within the kit's density
-rules. Antennas at the SRAM edges are not judged by any check, because the
-SRAM abstract carries no antenna gate area. The flow places a diode at
-every SRAM input and at every gate that an SRAM output drives. The command
-does not compare the Liberty models with the layout, which the view check
-does within the limits of section 4.2.
+box, and the insides of the SRAMs are left to the kit. Density was not
+checked, and the fill of the chip must bring every layer over the block
+within the density rules of the kit. Antennas at the SRAM edges are not
+judged by any check, because the SRAM abstract carries no antenna gate area.
+The flow places a diode at every SRAM input and at every gate that an SRAM
+output drives. The command does not compare the Liberty models with the
+layout, which the view check does within the limits of section 4.2.
 
 7. Revisions
 ============
 
 The base revision ``tsa`` and the final revision ``tsa_final`` have the same
 ports, outline, pin positions and power grid. The final revision adds the
-second-peak record (type 4, interface description section 4.4) to the
-result stream, so ``m_axis`` carries three records for every admitted hop
+second-peak record (type 4, interface description, section 4.4) to the
+result stream. ``m_axis`` then carries three records for each admitted hop
 instead of two, and a hop is admitted only with three free entries outside
-the two reserved for replies. A hop's second-peak record always follows
+the two reserved for replies. The second-peak record of a hop always follows
 its peak record. Nothing else changes at the ports.
 
 Both revisions use the macro name ``tsa``, so the chip picks one by linking
-that revision's files (``tsa.*`` or ``tsa_final.*``) and never both. The
-view check compares the final revision's LEF pins with the base revision's
-and fails on any difference. The final revision's timing models are its
-own and must replace the base models together with its GDS, netlist and
-SPEF. The final revision's views of route-f2 pass the view check, with its
-LEF pins and size equal to the base's. Every other figure in these notes is
-the base revision's.
+the files of that revision (``tsa.*`` or ``tsa_final.*``) and never both.
+The view check compares the LEF pins of the final revision with those of the
+base revision and fails on any difference. The final revision has separate
+timing models, which must replace the base models together with its GDS,
+netlist and SPEF. The views of the final revision from route-f2 pass the
+view check, with LEF pins and size equal to those of the base. All other
+figures in these notes are those of the base revision.

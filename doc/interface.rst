@@ -130,8 +130,8 @@ Bits        Field             Meaning
 -----------------------------------------------
 
 The second-peak record carries the strongest bin more than four bins from the
-main peak (specification, section 10). Its fields are placed as in the peak
-record.
+main peak (specification, section 10). Its fields, listed below, are placed
+as in the peak record.
 
 ==========  ================  ==============================================================
 Bits        Field             Meaning
@@ -146,8 +146,8 @@ Bits        Field             Meaning
 27:0        power             second-peak power P2, unsigned, 2W bits right-aligned
 ==========  ================  ==============================================================
 
-The power field takes 22 to 28 bits for FFT_WIDTH 11 to 14, so every field
-fits at each allowed width. When ``local`` is 0, ``flat`` is 0 and the
+The power field takes 22 to 28 bits for FFT_WIDTH 11 to 14, and all fields
+fit at each allowed width. When ``local`` is 0, ``flat`` is 0 and the
 frequency is a whole bin.
 
 5. Contention and Ordering
@@ -177,9 +177,9 @@ full output FIFO                       increments and the hop number shows the g
                                        revision the hop's second-peak record is dropped with
                                        them, and a hop is admitted only with three entries free
                                        outside the two reserved for replies.
-peak, fine and reply records           Each kind keeps its own order. The order between kinds is
-                                       free, except that a hop's second-peak record (final
-                                       revision) always follows its peak record.
+peak, fine and reply records           Records of each kind leave in order. The order between
+                                       kinds is free, except that the second-peak record of a hop
+                                       (final revision) always follows its peak record.
 ``s_axis`` transfer in the first       Not accepted. ``s_axis_tready`` stays low until the flush
 cycle after a reset ends               has ended, and the word is taken when it rises.
 ``m_axis_tready`` in the first cycle   ``m_axis_tvalid`` is low until a record is written, so no

@@ -22,7 +22,7 @@ replies travel in the result stream.
 The block is built in IHP SG13G2 as one flat layout with six single-port
 256 x 32 SRAMs. It has two clocks, ``clk_core`` at 137.5 MHz and ``clk_ddc``
 at 80 MHz, which are asynchronous to each other. The ports, registers and
-record formats are given in the interface description (doc/interface.rst).
+record formats are given in the interface description.
 
 1.1 Units
 ---------
@@ -323,17 +323,19 @@ ends within the hop in which it starts.
 3.3 Paths
 ---------
 
-The SRAM's clock-to-output is 5.0 to 5.4 ns at the slow corner
-(slow_1p08V_125C). With 5% OCV and 0.22 ns of uncertainty, about 1.2 ns is
-left, so every read-data bit goes straight into a flop placed at the macro's
-pin edge. Address and write data have more than 4 ns of slack and may pass
-through the bank multiplexers. Every other path has about 5.5 ns of logic.
-The window, twiddle and demodulation multipliers are pipelined in at least two
-stages. The running-maximum compare and update takes one cycle per bin. The base
-revision keeps at least 1.5 ns of placed slack on it, as a reserve for the
-final revision. In the final revision the same cycle holds the ranked list's
-ten compares and update (10.2), the exclusion test has a cycle of its own,
-and the compare must meet timing at sign-off.
+The clock-to-output time of the SRAM is 5.0 to 5.4 ns at the slow corner
+(slow_1p08V_125C). About 1.2 ns is left after 5% OCV and 0.22 ns of
+uncertainty. Each read-data bit therefore goes straight into a flop placed at
+the pin edge of the macro. Address and write data have more than 4 ns of
+slack and may pass through the bank multiplexers. All other paths have about
+5.5 ns of logic. The window, twiddle and demodulation multipliers are
+pipelined in at least two stages.
+
+The running-maximum compare and update takes one cycle per bin. The base
+revision keeps at least 1.5 ns of placed slack on it as a reserve for the
+final revision. In the final revision the same cycle holds the ten compares
+and the update of the ranked list (10.2), and the exclusion test takes a
+separate cycle. The compare must meet timing at sign-off.
 
 3.4 Levels
 ----------
@@ -447,10 +449,11 @@ stitched in the layout.
 8. Sizing Parameter
 ===================
 
-``FFT_WIDTH`` in ``tsa_pkg`` sets the transform's word width W. It may lie
-between 11 and 14, with the throughput unchanged, and every record field fits
-64 bits at W = 14. Trial synthesis of the full RTL with the flow's script gave
-the counts below (logic cells without buffers and ties, run place-5).
+``FFT_WIDTH`` in ``tsa_pkg`` sets the word width W of the transform. It may
+lie between 11 and 14 without a change in throughput, and all record fields
+fit in 64 bits at W = 14. Trial synthesis of the full RTL with the synthesis
+script of the flow gave the counts below (logic cells without buffers and
+ties, run place-5).
 
 =====  ============  ==============
 W      Logic cells   Area (um²)
@@ -464,13 +467,13 @@ W is set to 11, the width nearest the planned 31,000 cells. At W = 11 the
 reference model finds no wrapped node for full-scale tones on and between bins
 across the band, and the coarse frequency lies within 13/256 bin of the tone.
 The planned size is corrected to about 45,000 logic cells and 810,000 um² of
-logic before scan replacement. The estimate of 31,000 missed the cell count,
-not the area, which lies within 4% of the plan's 840,000 um².
+logic before scan replacement. The estimate of 31,000 missed the cell count
+but not the area, which lies within 4% of the 840,000 um² in the plan.
 
-The sign-off size check takes twice the planned 31,000 cells (62,000) as the
-basis of its ceiling, because synthesis settings alone move the count by
-half, and allows 1.5 times that basis. The bound and the corrected size are
-compared below (run signoff-4).
+The size check of the sign-off command takes twice the planned 31,000 cells
+(62,000) as the basis of its ceiling, because synthesis settings alone move
+the count by half. The check allows 1.5 times that basis. The bound and the
+corrected size are compared below (run signoff-4).
 
 =============================  ==============  ==============================
 Figure                         Cells           Basis
@@ -557,18 +560,18 @@ transform's delay lines when no frame is in flight.
 9.7 RTL Freeze
 --------------
 
-The RTL is frozen at commit 2eecdab (``rtl/`` and ``design.json`` as they
-stand there; nothing in them has changed since). Its base netlist after
-synthesis and scan replacement has 925,351.3 um² of standard cells by the
-measure of 9.1. The smallest die of exactly 3:2, in whole rows, at which that
-netlist is at or below 52% is 1803.06 x 1202.04 um (a height of 318 rows),
-where it stands at 51.98%. ``flow/floorplan.tcl`` fixes that outline
-(``frozen_rows``) for every later netlist, and its report gives beside it the
-die that 52% would give the netlist in hand (``sized_die_um``). The final
-revision's netlist must come to at most 56% in the same outline; it is at
+The RTL (``rtl/`` and ``design.json``) is frozen as it stands at commit
+2eecdab, and nothing in it has changed since. After synthesis and scan
+replacement the base netlist has 925,351.3 um² of standard cells by the
+measure of 9.1. The smallest die of exactly 3:2 in whole rows at which this
+netlist is at or below 52% is 1803.06 x 1202.04 um (318 rows high). There the
+netlist stands at 51.98%. ``flow/floorplan.tcl`` fixes that outline
+(``frozen_rows``) for all later netlists. Its report also gives the die that
+52% would give the netlist in hand (``sized_die_um``). The netlist of the
+final revision must come to at most 56% in the same outline, and it is at
 54.33% (10.7).
 
-From the freeze on, every change to ``rtl/`` names its reason (a report, a
+After the freeze, each change to ``rtl/`` gives its reason (a report, a
 review finding or a failing test) in its commit message.
 
 10. Final Revision
@@ -576,8 +579,8 @@ review finding or a failing test) in its commit message.
 
 The final revision adds second-peak reporting to the peak search. It differs
 from the base revision only in the peak search and the result formatter, and
-it keeps the base revision's ports, outline, pins and power grid. Its RTL is
-built from the base RTL and the patch in ``eco/``.
+it keeps the ports, outline, pins and power grid of the base revision. Its
+RTL is built from the base RTL and the patch in ``eco/``.
 
 10.1 Second peak
 ----------------
@@ -585,35 +588,36 @@ built from the base RTL and the patch in ``eco/``.
 A bin ranks above another when its power is greater, or when the powers are
 equal and it left the transform first. The main peak k0 is the highest-ranked
 bin, as in 2.6. The second peak k2 is the highest-ranked bin whose circular
-distance from k0 is more than four bins, so bins k0 - 4 to k0 + 4 (modulo 256)
-are excluded. The exclusion holds nine bins, so every spectrum has a second
-peak and every frame gives a second-peak record. A flat or zero spectrum gives
-the first bin to leave the transform outside the exclusion.
+distance from k0 is more than four bins, which excludes bins k0 - 4 to
+k0 + 4 (modulo 256). Because the exclusion holds nine bins, each spectrum has
+a second peak and each frame gives a second-peak record. A flat or zero
+spectrum gives the first bin to leave the transform outside the exclusion.
 
 10.2 Ranked list
 ----------------
 
 The search keeps a list of the ten highest-ranked bins seen so far, each with
-its power and bin index, in rank order. In each bin's compare cycle the new
-bin is placed below every entry whose power is equal or greater, the entries
-below it move down by one, and the tenth entry is lost. A frame's first bin
-empties the list before it is placed. Entry 0 is the running maximum of 2.6.
+its power and bin index, in rank order. In the compare cycle of each bin,
+the new bin is placed below every entry whose power is equal or greater. The
+entries below it move down by one, and the tenth entry is lost. The first bin
+of a frame empties the list before it is placed. Entry 0 is the running
+maximum of 2.6.
 
 Because at most nine bins are excluded, the second peak is always among the
 ten entries. In the cycle after the last bin's compare, k2 is taken as the
 first of entries 1 to 9 that lies outside the exclusion, and is held with its
 power P2. The list is then free for the next frame, whose first bin may
 arrive in that same cycle. The per-bin cycle holds only the ten compares
-against the new power and the list update. The exclusion test takes a cycle
-of its own, once a frame.
+against the new power and the list update. The exclusion test takes a
+separate cycle, once per frame.
 
 10.3 Interpolation
 ------------------
 
-After the main peak's handoff, the neighbours ``k2 - 1`` and ``k2 + 1``
-(modulo 256) are read from the frame's spectrum bank, which no frame writes
-until the next frame's last bin, and their powers P2m and P2p are computed as
-in 2.6. A neighbour may lie inside the exclusion.
+After the handoff of the main peak, the neighbours ``k2 - 1`` and ``k2 + 1``
+(modulo 256) are read from the spectrum bank of the frame. No frame writes
+that bank until the last bin of the next frame. The neighbour powers P2m and
+P2p are computed as in 2.6. A neighbour may lie inside the exclusion.
 
 - When P2 is at least P2m and at least P2p, k2 is a local maximum and is
   interpolated as in 2.7 with P2, P2m and P2p in place of P0, Pm and Pp. The
@@ -628,10 +632,10 @@ The second-peak frequency is ``F2 = (k2 - 128) * 256 + offset``, in the same
 10.4 Handoff
 ------------
 
-The main peak's handoff is unchanged (3.2), so the NCO still runs on the new
-frequency within 21 cycles of the last bin. The second peak's steps follow on
-the same neighbour and division logic, from the cycle after the main peak's
-record.
+The handoff of the main peak is unchanged (3.2), so the NCO still runs on
+the new frequency within 21 cycles of the last bin. The steps for the second
+peak use the same neighbour and division logic and start in the cycle after
+the record of the main peak. The cycle of each step is given below.
 
 =====================================================  =========
 Step, counted from the cycle after the last compare    Cycles
@@ -645,11 +649,12 @@ division, 8 fraction bits                              23 to 30
 second-peak record                                     31
 =====================================================  =========
 
-The main peak's bin and power are held in cycle 0 as well, because the next
-frame's first bin may empty the list at the end of that cycle.
+The bin and power of the main peak are also held in cycle 0, because the
+first bin of the next frame may empty the list at the end of that cycle.
 
-The handoff ends 32 cycles after the last bin's compare, long before the next
-frame's last bin, so its reads always find the frame's spectrum bank idle.
+The handoff ends 32 cycles after the compare of the last bin, long before the
+last bin of the next frame. Its reads therefore always find the spectrum bank
+of the frame idle.
 
 10.5 Records and order
 ----------------------
@@ -674,22 +679,23 @@ between records and replies, is not specified.
 --------------------
 
 A flush during the second peak's steps ends them, and the frame's
-second-peak record is suppressed together with its fine record, as for every
-frame in flight (6.2). The entries promised to suppressed records are
-withdrawn at the flush, so a flush never leaves the output FIFO with less
-room. A peak record already written to the output FIFO still leaves, so a
-frame can show a peak record alone after a flush. A core reset empties the
-output FIFO and ends the steps as well. The ranked list needs no reset,
-because each frame's first bin empties it.
+second-peak record is suppressed together with its fine record, as for all
+frames in flight (6.2). The entries promised to suppressed records are
+withdrawn at the flush, and a flush therefore never leaves the output FIFO
+with less room. A peak record already written to the output FIFO still
+leaves, and a frame can then show a peak record alone after a flush. A core
+reset empties the output FIFO and ends the steps as well. The ranked list
+needs no reset, because the first bin of each frame empties it.
 
 10.7 Size
 ---------
 
 The final revision was planned at about 8% more logic than the base (33,500
-cells against 31,000). Its first synthesis (run place-f1) gave the figures
-below, so its planned size is corrected to about 47,400 logic cells. The
-sign-off size check takes twice the planned 33,500 cells (67,000) as the
-basis of its ceiling and allows 1.5 times that.
+cells against 31,000). After its first synthesis the planned size is
+corrected to about 47,400 logic cells. The sign-off size check takes twice
+the planned 33,500 cells (67,000) as the basis of its ceiling and allows 1.5
+times that. The first synthesis (run place-f1) is compared with the base
+below.
 
 ===================================  ==============  ==============
 Figure                               Base            Final
@@ -701,15 +707,15 @@ utilization in the frozen outline    51.98%          54.33%
 size check's bound (cells)           93,000          100,500
 ===================================  ==============  ==============
 
-The ranked list holds ten entries of 31 bits, against the 32 entries of 25
-bits that group maxima would take, which keeps the growth to 4.5% of the
-netlist, under the 56% ceiling of 9.1.
+The ranked list holds ten entries of 31 bits, where group maxima would take
+32 entries of 25 bits. This keeps the growth to 4.5% of the netlist, under
+the ceiling of 56% (9.7).
 
 10.8 Tests
 ----------
 
-The final revision's testbench runs the base revision's cases with the
-second-peak records added, and also:
+The testbench of the final revision runs the cases of the base revision with
+the second-peak records added. It also runs the following cases:
 
 - single tones in 1/8-bin steps across the band,
 - two tones four to six bins apart, among them a main tone at bin 100 with a
@@ -717,8 +723,9 @@ second-peak records added, and also:
   first sample, where bin 105 is the second peak and is not a local maximum,
 - a main peak near bin 0 with the exclusion reaching across bins 255 and 0,
 - a flat and a zero spectrum,
-- a flush during the second peak's steps, and two such flushes followed by
-  ``m_axis_tready`` low for three hops, which must still admit two hops,
+- a flush during the second peak's steps, and such flushes followed by
+  ``m_axis_tready`` low for three hops or more, which must still admit two
+  hops,
 - ``m_axis_tready`` low with second-peak records in the output FIFO, and
 - the sustained workload, which must give one spectrum every 256 cycles and
   no gap in the hop numbers.

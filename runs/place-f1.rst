@@ -12,10 +12,12 @@ Run place-f1: Final Revision, First Synthesis and Placement
 
 The base RTL with ``eco/tsa_final.patch`` (second-peak reporting, RTL of
 the first patch) went through the base synthesis, scan replacement,
-floorplan and grid scripts into the frozen outline, and through placement
-under the final revision's settings (``eco/flow/stage.tcl``), with the wire
+floorplan and grid scripts into the frozen outline. Placement then ran under
+the settings of the final revision (``eco/flow/settings.tcl``, applied by
+``eco/flow/stage.tcl``) with the wire
 capacitance of the sign-off corners. The netlist after scan replacement is
-at 54.33% by the measure of specification 9.1, against a ceiling of 56%.
+at 54.33% by the measure of specification 9.1, against a ceiling of 56%. The
+stage reports gave these lines:
 
 .. code-block:: text
 
@@ -24,8 +26,8 @@ at 54.33% by the measure of specification 9.1, against a ceiling of 56%.
    == final 5_place       wns_ns 0.050   tns_ns 0.000   hold_wns_ns -0.487
                           compare_slack_ns 1.316   cells 52898   cell_area_um2 1000425.7
 
-The synthesis report per unit is compared with the base's below (logic
-cells without buffers and ties, and area after mapping).
+The synthesis report per unit is compared with that of the base below
+(logic cells without buffers and ties, and area after mapping).
 
 ==================  ===========  ===========  ============  ============
 Unit                Base logic   Final logic  Base (um²)    Final (um²)
@@ -38,19 +40,19 @@ other units         7,861        7,861        125,640.4     125,640.4
 total               44,581       47,427       809,305.2     849,726.7
 ==================  ===========  ===========  ============  ============
 
-The peak search grew by 41,499 um², of which the ranked list's 310 flops and
-their compares and selects are most. The change of the transform and the
-fine stage (about 1,300 um² each, smaller) is synthesis noise from a changed
-neighbour. After scan replacement the netlist grew by 41,913 um² (4.5%),
-well inside the 71,600 um² that 56% allows.
+The peak search grew by 41,499 um², most of it the 310 flops of the ranked
+list with their compares and selects. The transform and the fine stage
+became smaller by about 1,300 um² each, which is synthesis noise from a
+changed neighbour. After scan replacement the netlist grew by 41,913 um²
+(4.5%), well inside the 71,600 um² that 56% allows.
 
 2. Placement and global route
 =============================
 
 The running-maximum compare (bin power into the ten list entries) is the
-deepest path of the peak search, at +1.316 ns after placement with the slow
-corner's wire capacitance. A trial global route of this placement with the
-base's layer adjustments had no overflow.
+deepest path of the peak search, at +1.316 ns after placement with the wire
+capacitance of the slow corner. A trial global route of this placement with
+the layer adjustments of the base had no overflow.
 
 .. code-block:: text
 
@@ -60,5 +62,6 @@ base's layer adjustments had no overflow.
    Metal5          493711         24947            5.05%             0 /  0 /  0
    Total          1359635        251693           18.51%             0 /  0 /  0
 
-So the placement density (0.65) and the layer adjustments stay at the
-base's values, now set in ``eco/flow/settings.tcl`` from these figures.
+The placement density (0.65) and the layer adjustments therefore stay at
+the values of the base. They are now set in ``eco/flow/settings.tcl`` from
+these figures.

@@ -11,11 +11,12 @@ Run route-f1: Final Revision, First Routed Layout
 =========
 
 The placement of place-f1 went through stitching, the tree, hold repair,
-routing and fill under the final revision's settings (setup margin 0.05 ns
-after the tree, 5% electrical margin, wire capacitance of the sign-off
-corners in every estimate), then through the new repair stage
-(``eco/flow/repair.tcl``), which extracts the routed database as the
-sign-off command does and repairs what that extraction shows.
+routing and fill under the settings of the final revision. These are a setup
+margin of 0.05 ns after the tree, an electrical margin of 5% and the wire
+capacitance of the sign-off corners in every estimate. The database then
+went through the new repair stage (``eco/flow/repair.tcl``), which extracts
+the routed database as the sign-off command does and repairs what that
+extraction shows. The stage reports gave these lines:
 
 .. code-block:: text
 
@@ -31,9 +32,9 @@ sign-off command does and repairs what that extraction shows.
                         nets_rerouted 12   diodes_added 4   antenna_rounds 1
    problem: setup -0.051 ns at the slow corner
 
-The global route had no overflow. The flow's nominal extraction read
-+0.110 ns, and the sign-off extraction -0.059 ns, a gap of 0.17 ns, close to
-the base's 0.19 ns (route-4).
+The global route had no overflow. The nominal extraction of the flow read
++0.110 ns and the sign-off extraction -0.059 ns. The gap of 0.17 ns is close
+to the 0.19 ns of the base (route-4).
 
 2. Cause
 ========
@@ -41,18 +42,18 @@ the base's 0.19 ns (route-4).
 The failing path is the exclusion test in the cycle after the last bin:
 from ``u_peak/rank_index[3]`` through the distance compare, the priority
 chain over entries 1 to 9 and the select, into ``u_peak/second_power[21]``.
-Its last three gates are single-strength cells that drive long nets: a
+Two of its last three gates are single-strength cells that drive long nets: a
 ``nand4_1`` into 0.041 pF (0.802 ns) and an ``a221oi_1`` into 0.026 pF
-(0.719 ns). The tree stage read this path at +0.051 ns with the placement
-estimate at the slow corner's capacitance, so the estimate of these nets
-was short by more than the capacitance scale.
+(0.719 ns). The tree stage read this path at +0.051 ns with the
+placement estimate at the capacitance of the slow corner. The estimate of
+these nets was therefore short by more than the capacitance scale.
 
 The repair stage swapped pins on five cells and predicted +0.045 ns, but
 the extraction after routing gave -0.051 ns. The kit has no stronger
-variant of these three cells, and the stage could not buffer: the global
+variant of these three cells, and the stage could not buffer. The global
 routes that the incremental router takes from the routed database do not
-join every net's pins, and rebuffering stopped there (RSZ-0074), so the
-stage ran with buffering off.
+join all pins of every net, and rebuffering stopped there (RSZ-0074). The
+stage therefore ran with buffering off.
 
 3. Fixes for the next run
 =========================
@@ -66,18 +67,18 @@ stage ran with buffering off.
 4. Trials of a buffering repair
 ===============================
 
-Both ran on a copy of this run's filled database with a setup margin of
-0.15 ns, from scratch copies of the repair script, and neither is in the
-flow:
+Both trials ran on a copy of the filled database of this run with a setup
+margin of 0.15 ns, using scratch copies of the repair script. Neither is in
+the flow. The two trials went as follows.
 
-- Global routes made afresh (``global_route``) before the incremental
-  session: rebuffering still stopped, on another net.
+- Global routes were made afresh (``global_route``) before the incremental
+  session. Rebuffering still stopped, on another net.
 
   .. code-block:: text
 
      [ERROR RSZ-0074] Failed to build tree from global routes for pin '_56176_/Y'
      and net '_16518_' at grid (306000, 846000): found route to 2 pins, expected 3
 
-- No incremental session during the repair, so that the resizer works on
-  the placement's Steiner trees: the resizer stopped with a segmentation
-  fault (``Signal 11 received``) in its first buffering move.
+- The repair ran without an incremental session, so that the resizer
+  works on the Steiner trees of the placement. The resizer stopped with a
+  segmentation fault (``Signal 11 received``) in its first buffering move.

@@ -10,10 +10,11 @@ Run route-f2: Final Revision with 0.15 ns after the Tree
 1. Result
 =========
 
-route-f1's placement and scan chains were kept, and the tree stage onwards
-ran again with a setup margin of 0.15 ns after the tree (commit b9db270,
-``eco/flow/settings.tcl``). The repair stage then found setup met on the
-sign-off extraction and mended one hold endpoint.
+The placement and scan chains of route-f1 were kept, and the stages from
+the tree on ran again with a setup margin of 0.15 ns after the tree (commit
+b9db270, ``eco/flow/settings.tcl``). The repair stage then found setup met
+on the sign-off extraction and mended one hold endpoint. The stage reports
+gave these lines:
 
 .. code-block:: text
 
@@ -27,15 +28,15 @@ sign-off extraction and mended one hold endpoint.
    == final 6_1_repair  setup_after_ns 0.131   hold_after_ns 0.024   cells_added 1
                         nets_rerouted 2   router_violations 0   antenna_nets 0
 
-The hold endpoint was ``u_peak/u_spectrum[1].u_sram/u_macro/A_DIN[24]``,
-which the repair gave one delay cell. The margin cost 21 cells and 361 um²
-at the tree stage.
+The repair gave one delay cell to the hold endpoint
+``u_peak/u_spectrum[1].u_sram/u_macro/A_DIN[24]``. The margin cost 21 cells
+and 361 um² at the tree stage.
 
 2. Compared with route-f1
 =========================
 
-The table gives the figures of the sign-off extraction before and after
-the repair stage of each run.
+The table below gives the figures of the sign-off extraction before and
+after the repair stage of each run.
 
 =======================================  ============  ============
 Figure                                   route-f1      route-f2
@@ -48,11 +49,13 @@ hold, fast, after repair                 +0.023 ns     +0.024 ns
 cells after repair                       58,700        58,652
 =======================================  ============  ============
 
-This database is the one the complete sign-off run signoff-f1 judged. The
-layout picture ``runs/layout_final.png`` is of this run.
+The complete sign-off run signoff-f2 judged this database. The layout
+picture ``runs/layout_final.png`` shows this run.
 
-3. Own checks on this database
-==============================
+3. Project checks on this database
+==================================
+
+The checks of the project gave the following results on this database.
 
 .. code-block:: text
 

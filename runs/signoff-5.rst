@@ -10,15 +10,15 @@ Run signoff-5: Base Revision with the Updated Limits
 1. Result
 =========
 
-The limits files were updated for the final revision's closure: a comment
-on ``cells`` (the ceiling basis of the size check) and the frozen outline
-as a goal on ``die_area_um2`` in both levels. The base revision was judged
-again in full with them, on the same routed database as signoff-4
-(route-7), from a work tree at commit d90fd2b:
+The limits files were updated for the closure of the final revision. In
+both levels they gained a comment on ``cells`` (the ceiling basis of the
+size check) and the frozen outline as a goal on ``die_area_um2``. The base
+revision was judged again in full with them, on the same routed database as
+signoff-4 (route-7), from a work tree at commit d90fd2b. The command was
 ``signoff run signoff/tsa.toml -j 6 --out build/signoff/base-5``. It ran
 every group, both modes, all corners, DRC and LVS, and compared its figures
 with ``runs/signoff.csv`` (written by signoff-4). It took 3,826 s, most of
-it the DRC deck.
+it in the DRC deck. The output contained these lines:
 
 .. code-block:: text
 
@@ -33,16 +33,17 @@ it the DRC deck.
 2. Figures
 ==========
 
-Every figure equals signoff-4's, since the database and the RTL are the
-same: setup +0.190 ns (func, slow), hold +0.061 ns (func, fast), 0 DRC
-markers, LVS clean, 145.6 mW, 47,159 synthesized cells against a size bound
-of 93,000. The project row ``limits_cells`` of ``signoff/pending`` was
-cleared, because the locked ``cells`` now states that it is the ceiling
-basis and not the planned size.
+All figures equal those of signoff-4, because the database and the RTL are
+the same. They include setup +0.190 ns (func, slow), hold +0.061 ns (func,
+fast), 0 DRC markers, LVS clean, 145.6 mW and 47,159 synthesized cells
+against a size bound of 93,000. The project row ``limits_cells`` of
+``signoff/pending`` was cleared, because the locked ``cells`` now states
+that it is the ceiling basis and not the planned size.
 
-The running-maximum compare, read from this run's slow-corner timing of the
-functional mode (the worst setup slack of an endpoint ``u_peak/max_power*``),
-has +2.616 ns at sign-off, against +2.784 ns after placement (place-6).
+The running-maximum compare has +2.616 ns at sign-off, against +2.784 ns
+after placement (place-6). It is read from the slow-corner timing of the
+functional mode in this run, as the worst setup slack of an endpoint
+``u_peak/max_power*``.
 
 3. Mutants
 ==========

@@ -10,11 +10,11 @@ Run signoff-f1: Final Revision, First Sign-off Run, Failed
 1. Result
 =========
 
-``signoff run signoff/tsa_final.toml --record -j 11`` ran on route-f2's
-synthesis netlist, repaired database and GDS (commit b9db270 with the
-floorplan check fix). Every check that finished passed except ``rtl``. The
+``signoff run signoff/tsa_final.toml --record -j 11`` ran on the synthesis
+netlist, repaired database and GDS of route-f2 (commit b9db270 with the
+floorplan check fix). All checks that finished passed except ``rtl``. The
 run was stopped after ``ir``, before DRC and LVS ended, to run again with the
-cause fixed.
+cause fixed. The command printed these lines:
 
 .. code-block:: text
 
@@ -30,34 +30,36 @@ cause fixed.
          changed; if synthesis moved or recoded them, keep their names or list
          them in [[retimed]] (signoff help logic)
 
-Setup was +0.131 ns (func, slow) and hold +0.024 ns (func, fast); the
-running-maximum compare, now the ranked list's, had +1.064 ns
-(``u_peak/rank_power[120]``). The boundary comparison (``frozen``: pins, pin
-order, outline and the TopMetal1 layer against route-7's database) passed.
+Setup was +0.131 ns (func, slow) and hold +0.024 ns (func, fast). The
+running-maximum compare, which is now the compare of the ranked list, had
++1.064 ns (``u_peak/rank_power[120]``). The boundary comparison passed
+(``frozen``, which compares pins, pin order, outline and the TopMetal1 layer
+against the database of route-7).
 
 2. Cause and fix
 ================
 
-Every update of the ranked list sets entry 0's valid bit, and nothing clears
-it. The flop has no reset, so synthesis takes its unknown power-up value as 1
-and removes it. The RTL's register is then compared from any start value,
-and a 0 there changes the list's next state. The netlist and the RTL differ
-only in that bit's power-up value, which no reset defines in either.
+Each update of the ranked list sets the valid bit of entry 0, and nothing
+clears it. The flop has no reset, so synthesis takes its unknown power-up
+value as 1 and removes it. The register in the RTL is then compared from any
+start value, and a 0 in it changes the next state of the list. The netlist
+and the RTL differ only in the power-up value of that bit, which no reset
+defines in either.
 
 The sign-off configuration lists ``u_peak.rank_valid[0]`` under
-``[[retimed]]`` with that reason, so the registers it feeds rest on the
-command's random runs. The RTL was not changed.
+``[[retimed]]`` with that reason, and the registers it feeds rest on the
+random runs of the command. The RTL was not changed.
 
 3. Mutants
 ==========
 
 The mutant check passed (96.7% and 90%) with three survivors. Two are the
-control mutants that ``make check-final-mutants`` proves invisible at the
-peak search's outputs (101, ``product_valid`` stuck at 1; 106, entry 0's
-valid term stuck at 0). The third, 28, holds the formatter's fine record
-back from a cycle with a second-peak record (``!second_valid`` stuck at 0 in
-``fine_take``). It can change the output only if a fine record and a
-second-peak record arrive in the same cycle. A frame's second-peak record
-comes 32 cycles after its last bin and its fine record at least 128 cycles
-later, within its hop, so the two never meet; no test or proof covers this
-argument.
+control mutants 101 (``product_valid`` stuck at 1) and 106 (valid term of
+entry 0 stuck at 0), which ``make check-final-mutants`` proves invisible at
+the outputs of the peak search. The third, 28, holds the fine record of the
+formatter back from a cycle with a second-peak record (``!second_valid``
+stuck at 0 in ``fine_take``). It can change the output only if a fine record
+and a second-peak record arrive in the same cycle. The second-peak record of
+a frame comes 32 cycles after its last bin and its fine record at least 128
+cycles later, within its hop, so the two never meet. No test or proof covers
+this argument.

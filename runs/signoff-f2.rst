@@ -11,10 +11,11 @@ Run signoff-f2: Final Revision on route-f2, SIGNOFF PASS
 =========
 
 ``signoff run signoff/tsa_final.toml --record -j 10`` ran every group, both
-modes, all three corners, DRC and LVS, on route-f2's synthesis netlist,
-repaired database and GDS, from a work tree at commit 1f977f2 (the
-configuration with ``u_peak.rank_valid[0]`` under ``[[retimed]]``). It took
-about 58 minutes, most of it the DRC deck. Every check passed:
+modes, all three corners, DRC and LVS on the synthesis netlist, repaired
+database and GDS of route-f2. It ran from a work tree at commit 1f977f2 (the
+configuration with ``u_peak.rank_valid[0]`` under ``[[retimed]]``) and took
+about 58 minutes, most of it in the DRC deck. All checks passed, and the
+output contained these lines:
 
 .. code-block:: text
 
@@ -31,14 +32,14 @@ about 58 minutes, most of it the DRC deck. Every check passed:
             excepted_endpoints=892 max_delays_ns=27.272
    SIGNOFF PASS tsa_final: 30 passed; not applicable: rebuilt, levels, faults, record
 
-``runs/signoff.csv`` gained the rows of ``tsa_final`` from this run; the
-rows of ``tsa`` are signoff-4's.
+This run added the rows of ``tsa_final`` to ``runs/signoff.csv``. The rows
+of ``tsa`` are from signoff-4.
 
 2. Figures
 ==========
 
-The figures below are from ``report.json`` of this run, with the base's
-from signoff-5 beside them.
+The figures below are from ``report.json`` of this run, with those of the
+base from signoff-5 beside them.
 
 ==========================================  ==================  ==================
 Figure                                      Final (signoff-f2)  Base (signoff-5)
@@ -54,8 +55,8 @@ clock latency clk_core, slow (ns)           1.750               1.742
 clock skew / port skew (ns)                 0.461 / 0.280       0.333 / 0.143
 power, workload (mW)                        148.9               145.6
 static IR drop                              0.34% (4.1 mV)      0.29% (3.5 mV)
-worst slew / load (SRAM pins)               0.557 ns of 0.595,  as signoff-4
-                                            24.2 fF of 64
+worst slew / load (SRAM pins)               0.557 ns of 0.595,  as signoff-4 (same
+                                            24.2 fF of 64       database)
 logic cells / size bound                    47,427 / 100,500    44,581 / 93,000
 placed cells, utilisation_pct               58,652, 68.0%       54,624, 65.5%
 coverage, lines / branches                  99.6% / 99.4%       99.6% / 99.3%
@@ -65,15 +66,15 @@ DRC markers, LVS                            0, clean            0, clean
 
 The running-maximum compare is the worst setup endpoint of the ranked list
 (``u_peak/rank_power[120]``) as this run timed it (``tests/compare_slack.sh``).
-The ``frozen`` check also counts what changed inside the outline (12,693
-cells added, 8,641 removed, 60,805 nets rerouted against route-7), which the
-final revision's new placement explains.
+The ``frozen`` check also counts the changes inside the outline (12,693
+cells added, 8,641 removed and 60,805 nets rerouted against route-7). The new
+placement of the final revision explains them.
 
 3. Notes and what was not judged
 ================================
 
-The DRC and LVS runs treat the SRAM as a black box, and DRC skips density
-(the command's notes). The mutant survivors are those of signoff-f1: 101
-and 106 are proved invisible by ``make check-final-mutants``, and 28 rests on
-the record timing alone. The own checks on this database are in
-``route-f2.rst``.
+According to the notes of the command, the DRC and LVS runs treat the SRAM
+as a black box, and DRC skips density. The mutant survivors are those of
+signoff-f1. Survivors 101 and 106 are proved invisible by
+``make check-final-mutants``, and 28 rests on the record timing alone. The
+project checks on this database are recorded in ``route-f2.rst``.

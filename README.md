@@ -1,161 +1,167 @@
 # Waikato-TSA
 
-Waikato-TSA is the transient frequency and phase settling analyzer of a
-signal source analyzer's measurement ASIC. It takes decimated I/Q samples on a
-32-bit AXI4-Stream, and after every hop of 32 samples it windows the newest
-128, transforms them with a 256-point radix-2² FFT, interpolates the spectral
-peak, demodulates the same samples at that frequency and reports phase,
-magnitude and a settled flag as 64-bit records. It is built flat in IHP SG13G2
-at 137.5 MHz with six 256 x 32 SRAMs, in two revisions: the base `tsa`, and
-the final `tsa_final`, which also reports the strongest bin more than four
-bins from the main peak (type 4 record). Both have the same outline, pins and
-power grid.
+Waikato-TSA is the transient frequency and phase settling analyzer in the
+measurement ASIC of a signal source analyzer. It takes decimated I/Q samples
+on a 32-bit AXI4-Stream. After each hop of 32 samples it windows the newest
+128, transforms them with a 256-point radix-2² FFT and interpolates the
+spectral peak. It then demodulates the same samples at that frequency and
+reports phase, magnitude and a settled flag as 64-bit records. The block is
+built flat in IHP SG13G2 at 137.5 MHz with six 256 x 32 SRAMs. There are two
+revisions, the base `tsa` and the final `tsa_final`. The final revision also
+reports the strongest bin more than four bins from the main peak (type 4
+record). Both revisions have the same outline, pins and power grid.
 
-| Base revision (route-7) | Final revision (route-f2) |
-|---|---|
+| Base revision (route-7)                                | Final revision (route-f2)                                     |
+|--------------------------------------------------------|---------------------------------------------------------------|
 | ![Routed layout of the base revision](runs/layout.png) | ![Routed layout of the final revision](runs/layout_final.png) |
 
 **Status.** Both revisions are routed in the same frozen outline, have a
-GDS and are signed off. The base revision `tsa` (route-7): the complete run
-signoff-5, with the limits as they now stand, ended with `SIGNOFF PASS tsa:
-30 passed`. The final revision `tsa_final` (route-f2): the complete run
-signoff-f2, every group, both modes, all corners, DRC and LVS, ended with
-`SIGNOFF PASS tsa_final: 30 passed`, at 54.33% in the base outline with the
-boundary comparison passing. The project's own checks pass on the final
-netlists and databases of both revisions. Neither revision is released yet
-(see "What is open").
+GDS and are signed off. For the base revision `tsa` (route-7), the complete
+run signoff-5 with the current limits ended with `SIGNOFF PASS tsa: 30
+passed`. For the final revision `tsa_final` (route-f2), the complete run
+signoff-f2 covered every group, both modes, all corners, DRC and LVS. It
+ended with `SIGNOFF PASS tsa_final: 30 passed`, at 54.33% in the base
+outline, and the boundary comparison passed. The project's checks beside the
+sign-off command pass on the final netlists and databases of both revisions.
+Neither revision is released yet (see "What is open").
 
-**RTL freeze.** The base RTL is frozen at commit 2eecdab. Its netlist after
-synthesis and scan replacement has 925,351.3 um² of standard cells, 51.98%
-of the core less the SRAMs in the die of 1803.06 x 1202.04 um (exactly 3:2),
-the smallest die in whole rows at 52%. `flow/floorplan.tcl` fixes that
-outline for every later netlist (doc/spec.rst section 9.7). The final
-revision's netlist is at 54.33% in it, under the ceiling of 56%.
+**RTL freeze.** The base RTL is frozen at commit 2eecdab. After synthesis
+and scan replacement its netlist has 925,351.3 um² of standard cells. That
+is 51.98% of the core less the SRAMs in a die of 1803.06 x 1202.04 um
+(exactly 3:2), the smallest die in whole rows at 52%. `flow/floorplan.tcl`
+fixes that outline for all later netlists (specification, section 9.7). In
+that outline the netlist of the final revision is at 54.33%, under the
+ceiling of 56%.
 
 ## Targets and results
 
-Each figure names the run it comes from; the runs are recorded in `runs/`.
-The base figures come from signoff-5 on route-7 (flow at commit 2bfb1d5,
-RTL frozen at 2eecdab), the final figures from signoff-f2 on
-route-f2 (flow, configuration and `eco/tsa_final.patch` at commit
-1f977f2). Timing is with extracted parasitics and 5% OCV, at the sign-off
-command's slow (max RC) and fast (min RC) corners.
+The targets and results of both revisions are listed below. Each figure
+names the run it comes from, and the runs are recorded in `runs/`. The base
+figures come from signoff-5 on route-7 (flow at commit 2bfb1d5, RTL frozen
+at 2eecdab). The final figures come from signoff-f2 on route-f2 (flow,
+configuration and `eco/tsa_final.patch` at commit 1f977f2). Timing is with
+extracted parasitics and 5% OCV, at the slow (max RC) and fast (min RC)
+corners of the sign-off command.
 
-| Target                                | Specification               | Base `tsa`                          | Final `tsa_final`                   |
-|---------------------------------------|-----------------------------|-------------------------------------|-------------------------------------|
-| Setup, every corner, both modes       | 0 ns or more                | +0.190 ns (func, slow), signoff-5   | +0.131 ns (func, slow), signoff-f2                           |
-| Hold, every corner, both modes        | 0 ns or more                | +0.061 ns (func, fast), signoff-5   | +0.024 ns (func, fast), signoff-f2                            |
-| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns           | as specified, signoff-5             | as specified, signoff-f2               |
-| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns              | met, signoff-5                      | met, signoff-f2                        |
-| Running-maximum compare slack         | met at sign-off             | +2.616 ns routed, signoff-5 (+2.784 placed, place-6) | +1.064 ns routed, signoff-f2 (+1.316 placed, place-f1)                         |
-| Spectrum interval (throughput)        | at most 256 cycles          | 256 cycles, signoff-5 bench         | 256 cycles, signoff-f2 bench           |
-| Last bin to NCO running               | at most 21 cycles           | 20 cycles, RTL assertion            | 20 cycles, RTL assertion            |
-| Utilization (plan's measure)          | 52% at freeze, final at most 56% | 51.98%, place-6                     | 54.33%, place-f1 and route-f2       |
-| Outline                               | exactly 3:2, fixed at freeze | 1803.06 x 1202.04 um, signoff-5 goal | the base's, signoff-f2 goal and `[frozen]` |
-| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, signoff-5       | 47,427 logic cells, signoff-f2                           |
-| Static IR drop                        | 3% per rail                 | 0.29% (3.5 mV), signoff-5           | 0.34% (4.1 mV), signoff-f2                              |
-| Power, workload                       | ·                           | 145.6 mW, signoff-5                 | 148.9 mW, signoff-f2                           |
-| Slew, capacitance, fanout             | Liberty limits              | no pin over its limit, signoff-5    | no pin over its limit, signoff-f2                            |
-| DRC, LVS                              | clean                       | 0 markers, LVS clean, signoff-5     | 0 markers, LVS clean, signoff-f2                           |
-| Coverage, lines and branches          | 90%                         | 99.6%, 99.3%, signoff-5             | 99.6%, 99.4%, signoff-f2                             |
-| Mutants, all and control              | 85%, 70%                    | 100%, 95%, signoff-5                | 96.7%, 90%, signoff-f2                             |
-| Scan shift, every chain               | pattern through each chain  | 9 chains, 9,341 flops, route-7      | 9 chains, 9,655 flops, route-f2     |
-| No unknown control output after reset | none                        | none, netlist and RTL, route-7      | none, netlist and RTL, route-f2     |
+| Target                                | Specification                     | Base `tsa`                                           | Final `tsa_final`                                      |
+|---------------------------------------|-----------------------------------|------------------------------------------------------|--------------------------------------------------------|
+| Setup, every corner, both modes       | 0 ns or more                      | +0.190 ns (func, slow), signoff-5                    | +0.131 ns (func, slow), signoff-f2                     |
+| Hold, every corner, both modes        | 0 ns or more                      | +0.061 ns (func, fast), signoff-5                    | +0.024 ns (func, fast), signoff-f2                     |
+| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns                 | as specified, signoff-5                              | as specified, signoff-f2                               |
+| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns                    | met, signoff-5                                       | met, signoff-f2                                        |
+| Running-maximum compare slack         | met at sign-off                   | +2.616 ns routed, signoff-5 (+2.784 placed, place-6) | +1.064 ns routed, signoff-f2 (+1.316 placed, place-f1) |
+| Spectrum interval (throughput)        | at most 256 cycles                | 256 cycles, signoff-5 bench                          | 256 cycles, signoff-f2 bench                           |
+| Last bin to NCO running               | at most 21 cycles                 | 20 cycles, RTL assertion                             | 20 cycles, RTL assertion                               |
+| Utilization (plan's measure)          | 52% at freeze, final at most 56%  | 51.98%, place-6                                      | 54.33%, place-f1 and route-f2                          |
+| Outline                               | exactly 3:2, fixed at freeze      | 1803.06 x 1202.04 um, signoff-5 goal                 | the base's, signoff-f2 goal and `[frozen]`             |
+| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, signoff-5                        | 47,427 logic cells, signoff-f2                         |
+| Static IR drop                        | 3% per rail                       | 0.29% (3.5 mV), signoff-5                            | 0.34% (4.1 mV), signoff-f2                             |
+| Power, workload                       | ·                                 | 145.6 mW, signoff-5                                  | 148.9 mW, signoff-f2                                   |
+| Slew, capacitance, fanout             | Liberty limits                    | no pin over its limit, signoff-5                     | no pin over its limit, signoff-f2                      |
+| DRC, LVS                              | clean                             | 0 markers, LVS clean, signoff-5                      | 0 markers, LVS clean, signoff-f2                       |
+| Coverage, lines and branches          | 90%                               | 99.6%, 99.3%, signoff-5                              | 99.6%, 99.4%, signoff-f2                               |
+| Mutants, all and control              | 85%, 70%                          | 100%, 95%, signoff-5                                 | 96.7%, 90%, signoff-f2                                 |
+| Scan shift, every chain               | pattern through each chain        | 9 chains, 9,341 flops, route-7                       | 9 chains, 9,655 flops, route-f2                        |
+| No unknown control output after reset | none                              | none, netlist and RTL, route-7                       | none, netlist and RTL, route-f2                        |
 
 The planned size of 31,000 cells (33,500 for the final revision) was an
 estimate. The specification corrects it to about 45,000 logic cells (47,400
-for the final) and gives beside it the size check's bound, which takes twice
-the planned cells as its basis (93,000 and 100,500 logic cells;
-doc/spec.rst sections 8 and 10.7). Flat timing across a hierarchy does not
-apply, because each revision is one flat level with no hardened partition
-(doc/spec.rst section 3.4).
+for the final) and gives beside it the bound of the size check (93,000 and
+100,500 logic cells). That bound takes twice the planned cells as its basis
+(specification, sections 8 and 10.7). Flat timing across a hierarchy does
+not apply, because each revision is one flat level with no hardened
+partition (specification, section 3.4).
 
 ## Boundary of the final revision
 
-The final revision is the base RTL and bench with `eco/tsa_final.patch`,
-which make applies to a copy under `build/tsa_final` and stops on if it does
-not apply exactly. `rtl/`, `design.json` and the base flow scripts are as
-frozen, so make rebuilds the base database. The final revision runs the base
-synthesis, scan, floorplan and grid scripts, so its outline, rows, SRAM
-placements, pins and grid are the base's; its later stages run the base
-scripts under its own settings (`eco/flow/settings.tcl`, wire capacitance of
-the sign-off corners in `eco/flow/rc.tcl`) and end with a repair stage on
-the sign-off extraction of the routed database (`eco/flow/repair.tcl`).
+The final revision is the base RTL and bench with `eco/tsa_final.patch`.
+Make applies the patch to a copy under `build/tsa_final` and stops if it
+does not apply exactly. `rtl/`, `design.json` and the base flow scripts stay
+as frozen, so make rebuilds the base database. The final revision runs the
+base synthesis, scan, floorplan and grid scripts, and its outline, rows, SRAM
+placements, pins and grid are therefore those of the base. Its later stages
+run the base scripts under the settings of the final revision
+(`eco/flow/settings.tcl`, with the wire capacitance of the sign-off corners
+in `eco/flow/rc.tcl`). They end with a repair stage on the sign-off
+extraction of the routed database (`eco/flow/repair.tcl`).
 
-The boundary comparison is the sign-off command's `[frozen]` check in
-`signoff/tsa_final.toml`: it starts at the base's final database and keeps
-the pins, their order along each edge, the outline and the TopMetal1 layer
-(the grid's stripes and the supply pins). It passed in signoff-f2 (4 of 4).
-The supply wiring that `[frozen]` cannot tell from signal wiring (the
-Metal5 straps over the SRAM rows, the via stacks and the Metal1 rails) is
-compared by `make check-grid`, which found every supply shape and pin of
-route-f2 as in route-7 (21 items) and fails on a moved SRAM strap. The
-final revision's LEF pins and size equal the base's (`make
-check-views-boundary`).
+The boundary comparison is the `[frozen]` check of the sign-off command in
+`signoff/tsa_final.toml`. It starts at the final database of the base and
+keeps the pins, their order along each edge, the outline and the TopMetal1
+layer (the stripes of the grid and the supply pins). It passed in signoff-f2
+(4 of 4). Some supply wiring cannot be told from signal wiring by
+`[frozen]` (the Metal5 straps over the SRAM rows, the via stacks and the
+Metal1 rails). That wiring is compared by `make check-grid`, which found
+every supply shape and pin of route-f2 as in route-7 (21 items). The check
+fails on a moved SRAM strap. The LEF pins and size of the final revision
+equal those of the base (`make check-views-boundary`).
 
 ## What is open
 
-`signoff/pending` lists no row: nothing of either level is waiting on a
-miss. The points below are open or rest on less than a check.
+`signoff/pending` lists no row, and nothing of either level is waiting on
+a miss. The points below are open or rest on less than a check.
 
 - Mutants. Base survivor 98 and final survivors 101 and 106 are proved
-  invisible at the peak search's outputs (`make check-mutant98`,
-  `make check-final-mutants`; 106 only from a reset). Final survivor 28
-  (the formatter's fine record held back in a cycle with a second-peak
-  record) is argued unreachable from the record timing; no test or proof
+  invisible at the outputs of the peak search (`make check-mutant98`,
+  `make check-final-mutants`), 106 only from a reset. Final survivor 28
+  (the fine record of the formatter held back in a cycle with a second-peak
+  record) is argued unreachable from the record timing. No test or proof
   covers it.
-- The command's RTL comparison rests 148 of 29,154 compare points (base) and
-  287 of 30,080 (final) on random cycles, and the final configuration lists
-  `u_peak.rank_valid[0]`, which synthesis keeps as the constant 1, under
-  `[[retimed]]` (runs/signoff-f1.rst).
+- The RTL comparison of the command rests 148 of 29,154 compare points
+  (base) and 287 of 30,080 (final) on random cycles. The final configuration
+  also lists `u_peak.rank_valid[0]`, which synthesis keeps as the constant
+  1, under `[[retimed]]` (runs/signoff-f1.rst).
 - The Liberty views leave out the 5% OCV derates, which
-  `write_timing_model` does not carry; the integration notes give the
+  `write_timing_model` does not carry. The integration notes give the
   margins the chip must add.
-- The final revision's repair stage can only resize cells and swap pins on
-  the routed database: buffering there stopped on the router's data
-  (RSZ-0074) or crashed. The tree stage's 0.15 ns setup margin covers the
-  estimate error that remains (runs/route-f1.rst).
+- The repair stage of the final revision can only resize cells and swap
+  pins on the routed database, because buffering there stopped on the
+  router's data (RSZ-0074) or crashed. The setup margin of 0.15 ns at the
+  tree stage covers the remaining estimate error (runs/route-f1.rst).
 - `make signoff` has not yet been run from a clean checkout, and release 1.0
   is not made.
 
 ## Checks beside the sign-off command
 
-The sign-off command is the installed `signoff` (`signoff help`); only its
+The sign-off command is the installed `signoff` (`signoff help`). Only its
 SIGNOFF PASS counts as signed off, and the project writes no copy or test of
-its checks. The project's own scripts cover what it does not judge:
+its checks. The scripts of the project cover what the command does not
+judge, as listed below.
 
-| Check                                   | Make target                        | Fails on (tests/cases)                   |
-|-----------------------------------------|------------------------------------|------------------------------------------|
-| Scan shift through every chain          | `check-scan SCAN_DB=...`           | a cut chain link, a tied scan enable     |
-| Four-state simulation after each reset  | `check-xprop XPROP_NETLIST=...`    | an output FIFO flag without reset        |
-| Floorplan, pins, keep-outs, utilization | `check-floorplan`, `final-ci-flow` | a turned SRAM, a far capture flop        |
-| Constraints on the placed design        | `check-flow`, `final-ci-flow`      | a constraint that names nothing          |
-| Stitching guards                        | `check-stitch`                     | a chain ending on a first stage, a flop left out |
-| Supply wiring against the base          | `check-grid`                       | a moved SRAM strap                       |
-| Hand-off views read back                | `check-views`, `check-views-boundary` | a pin on the wrong edge, a missing hold arc |
-| Surviving mutants proved invisible      | `check-mutant98`, `check-final-mutants` | a visible mutant in the miter      |
+| Check                                   | Make target                             | Fails on (tests/cases)                           |
+|-----------------------------------------|-----------------------------------------|--------------------------------------------------|
+| Scan shift through every chain          | `check-scan SCAN_DB=...`                | a cut chain link, a tied scan enable             |
+| Four-state simulation after each reset  | `check-xprop XPROP_NETLIST=...`         | an output FIFO flag without reset                |
+| Floorplan, pins, keep-outs, utilization | `check-floorplan`, `final-ci-flow`      | a turned SRAM, a far capture flop                |
+| Constraints on the placed design        | `check-flow`, `final-ci-flow`           | a constraint that names nothing                  |
+| Stitching guards                        | `check-stitch`                          | a chain ending on a first stage, a flop left out |
+| Supply wiring against the base          | `check-grid`                            | a moved SRAM strap                               |
+| Hand-off views read back                | `check-views`, `check-views-boundary`   | a pin on the wrong edge, a missing hold arc      |
+| Surviving mutants proved invisible      | `check-mutant98`, `check-final-mutants` | a visible mutant in the miter                    |
 
 At the SRAM edges the command's antenna check reads the SRAM abstract, which
 carries no antenna gate area, so nets into the SRAM inputs are not judged
 against the antenna ratio by any check. The flow places a diode at every
 SRAM input and at every gate that an SRAM output drives (1,096 in route-7).
-The command's DRC treats each SRAM as a black box and does not check
-density (its own notes).
+According to the notes of the command, its DRC treats each SRAM as a black
+box and does not check density.
 
 ## Layout of the repository
 
-| Folder          | Contents                                                       |
-|-----------------|----------------------------------------------------------------|
-| `rtl/`          | SystemVerilog of the base revision, one module per file        |
-| `tb/`           | self-checking top-level testbench of the base revision         |
-| `eco/`          | the final revision's patch, design description and flow scripts |
-| `model/`        | bit-exact Python reference model of both revisions             |
-| `tests/`        | model checks, vector generator, own checks, test cases         |
-| `constraints/`  | SDC by mode (`func`, `shift`)                                  |
-| `flow/`         | Yosys and OpenROAD Tcl, one script per stage                   |
-| `signoff/`      | sign-off configurations, locked limits and open items          |
-| `doc/`          | specification, interface, design review, integration notes     |
-| `runs/`         | table of runs and a record of each run that decided something  |
+The repository contains the folders below.
+
+| Folder         | Contents                                                        |
+|----------------|-----------------------------------------------------------------|
+| `rtl/`         | SystemVerilog of the base revision, one module per file         |
+| `tb/`          | self-checking top-level testbench of the base revision          |
+| `eco/`         | the final revision's patch, design description and flow scripts |
+| `model/`       | bit-exact Python reference model of both revisions              |
+| `tests/`       | model checks, vector generator, own checks, test cases          |
+| `constraints/` | SDC by mode (`func`, `shift`)                                   |
+| `flow/`        | Yosys and OpenROAD Tcl, one script per stage                    |
+| `signoff/`     | sign-off configurations, locked limits and open items           |
+| `doc/`         | specification, interface, design review, integration notes      |
+| `runs/`        | table of runs and a record of each run that decided something   |
 
 ## Tools
 
@@ -184,9 +190,10 @@ process), both flows through placement with their checks and `signoff run
 --early`, the four-state check and the formal checks. On a clean clone
 (commit 1f977f2, empty HOME), `.ci/run` gave "11 passed, 0 failed" in
 18 min 21 s, with a sign-off run beside it. An earlier clean-clone run once
-failed the mutant check when the command's parallel runner could not start
-a bench script ("Text file busy"); its output was not kept, so the cause is
-not known. Two parallel mutant runs since have passed (runs/signoff-5.rst),
-and CI keeps one mutant at a time within each level's process.
+failed the mutant check when the parallel runner of the command could not
+start a bench script ("Text file busy"). Its output was not kept, so the
+cause is not known. Since then two parallel mutant runs have passed
+(runs/signoff-5.rst), and CI keeps one mutant at a time within the process
+of each level.
 
 Build results go to `build/`, which is not part of the repository.
