@@ -188,8 +188,8 @@ patch, then runs side by side as separate processes: each level's lock,
 design, bench and coverage, each level's mutants (one at a time within a
 process), both flows through placement with their checks and `signoff run
 --early`, the four-state check and the formal checks. On a clean clone
-(commit 1f977f2, empty HOME), `.ci/run` gave "11 passed, 0 failed" in
-18 min 21 s, with a sign-off run beside it. An earlier clean-clone run once
+(commit 56ddee5, empty HOME), `.ci/run` gave "11 passed, 0 failed" in
+13 min 59 s (18 min 21 s at commit 1f977f2 with a sign-off run beside it). An earlier clean-clone run once
 failed the mutant check when the parallel runner of the command could not
 start a bench script ("Text file busy"). Its output was not kept, so the
 cause is not known. Since then two parallel mutant runs have passed
