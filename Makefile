@@ -491,7 +491,9 @@ check-views-boundary:
 # Both levels from the RTL to the GDS, the sign-off command on each level and
 # every own check of both, ending with one line that says whether all passed.
 # The command's verdicts are the sign-off; the checks cover what it does not
-# judge.
+# judge. RELEASE=1 applies the command's release bars; SIGNOFF_JOBS sets its
+# parallel jobs for each level (6 by default). With make -j 2 the two levels
+# are built side by side, eight threads each.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds $(FINAL)/6_1_eco.gds
 	bash tests/run_signoff.sh

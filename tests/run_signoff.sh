@@ -10,6 +10,11 @@ mkdir -p $LOGS
 rm -f $LOGS/*.status
 jobs=${SIGNOFF_JOBS:-6}
 
+# RELEASE=1 runs the command with its release bars (--release): nothing may
+# be open, and on IHP its DRC leaves out the extra rules above 10,000 cells.
+release=()
+[[ ${RELEASE:-0} == 1 ]] && release=(--release)
+
 BASE=build/tsa
 FINAL=build/tsa_final
 FINAL_JSON=$FINAL/design.json
@@ -27,8 +32,8 @@ run() {
 # Sign-off command, both levels side by side
 # ----------------------------------------------------------------------------
 
-run level_tsa       signoff run signoff/tsa.toml -j "$jobs" &
-run level_tsa_final signoff run signoff/tsa_final.toml -j "$jobs" &
+run level_tsa       signoff run signoff/tsa.toml -j "$jobs" "${release[@]}" &
+run level_tsa_final signoff run signoff/tsa_final.toml -j "$jobs" "${release[@]}" &
 
 # ----------------------------------------------------------------------------
 # Own checks, one after the other beside the runs

@@ -181,6 +181,7 @@ make final-place     # final: the patched copy through placement in the base out
 make final-gds       # final: the back end, the repair stage and the GDS
 make views           # base hand-off views; make final-views for the final revision
 make signoff         # both levels to GDS, the sign-off runs and every own check
+make -j 2 signoff RELEASE=1   # the same with the command's release bars (release 1.0)
 ```
 
 `make test` runs the model checks and the vector currency, applies the
