@@ -20,6 +20,7 @@ set problems {}
 # Constraints
 # ----------------------------------------------------------------------------
 
+# Unmatched names
 utl::teeStringBegin
 set status [catch {read_sdc $sdc} result]
 set messages [utl::teeStringEnd]
@@ -30,11 +31,11 @@ foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $mes
 
 estimate_parasitics -placement
 
-# check_setup lists unclocked registers, unconstrained endpoints, loops and
-# clocks that reach no register. Two kinds of item are allowed. The reset
-# pins have no input delay, since their set_max_delay bounds them. The scan
-# pins that scan_replace left open (SCD, SCE) await stitching, and an input
-# pin on no net is no timing endpoint.
+# Every item of check_setup is a problem, with three exceptions. The reset
+# inputs have no input delay, because set_max_delay bounds them. Inputs that
+# drive nothing yet are only noted. The SCD and SCE pins that scan_replace
+# left open are unconstrained until stitching, and their count must equal
+# that of the open scan pins.
 utl::redirectStringBegin
 check_setup -verbose
 set messages [utl::redirectStringEnd]
@@ -65,6 +66,7 @@ foreach line [split $messages "\n"] {
     }
     lappend problems "check_setup, $section: $name"
 }
+# Open scan pins
 set open_scan_pins 0
 foreach inst [$block getInsts] {
     foreach pin {SCD SCE} {
@@ -116,6 +118,7 @@ foreach inst [$block getInsts] {
     lappend macros $name $bbox
 }
 
+# Placement
 utl::teeStringBegin
 set status [catch {check_placement -verbose} result]
 set messages [utl::teeStringEnd]
@@ -137,6 +140,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Grid
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file $run_dir/reports/check_grid_$net.rpt} result]} {
         lappend problems "check_power_grid $net: $result"

@@ -20,7 +20,7 @@ set top              tsa
 set threads          8
 
 # Cells kept from mapping and repair. The clock gates are instantiated by
-# hand, and the kit bars the rest.
+# hand, and the others are barred by the kit.
 set dont_use         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ----------------------------------------------------------------------------
@@ -47,6 +47,7 @@ set tie_fanout       8
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Sites, tracks and outline
 set site             CoreSite
 set site_width       0.48
 set row_height       3.78
@@ -56,15 +57,18 @@ set target_util      0.52
 set aspect           1.5
 set die_margin       15.0
 
+# SRAM banks
 set sram_count       6
 set halo             20.0
 set bank_spacing     40.0
 
+# Pins
 set west_layer       Metal3
 set east_layer       Metal3
 set south_layer      Metal4
 set clock_pin_gap    8.4
 
+# Signal layers
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 
@@ -72,11 +76,14 @@ set max_signal_layer Metal5
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Core grid
 set rail_width       0.44
 set strap_layer      TopMetal1
 set strap_width      2.2
 set strap_pitch      75.6
 set strap_offset     13.6
+
+# SRAM straps
 set sram_strap_layer Metal5
 set sram_strap_width 2.0
 set sram_strap_pitch 10.0

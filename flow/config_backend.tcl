@@ -21,11 +21,10 @@ set scan_core_chains   8
 set scan_ddc_chain     8
 set scan_port_buffer   sg13g2_buf_2
 
-# First stages of the two-flop synchronizers and of the reset synchronizers,
-# as regular expressions on the flop names.
+# Synchronizer first stages by flop name
 set scan_first_stages  {{_sync/first_stage(\[\d+\])?\$} {_reset/release_stage\[0\]\$}}
 
-# Height of the bands that a chain crosses in turn, about five rows.
+# Chain band height, about five rows
 set scan_band_um       19.0
 
 # ----------------------------------------------------------------------------
@@ -38,29 +37,28 @@ set cts_cluster_size   8
 set cts_cluster_um     60
 set cts_buffer_um      200
 
-# The SRAM clock pins join the tree at this level below the root, so that the
-# macros are clocked ahead of their read-data flops.
+# The SRAM clock pins join the tree at this level above their read-data
+# flops, so that the macros are clocked ahead of those flops.
 set sram_clock_level   4
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 
-# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
-# which the flow's extraction uses; route-4 read 0.19 ns worse there than in
-# the flow's final report. Setup repair after the tree keeps that much in
-# hand, and design repair keeps 15% of each slew and capacitance limit
-# (route-5: 6 SRAM data pins 7% over the slew limit and one flop 4% over its
-# load at sign-off, none in the flow).
+# Setup repair after the tree keeps 0.2 ns in hand, and design repair keeps
+# 15% of each slew and capacitance limit. Sign-off extracts the slow corner
+# at 1.12 times the nominal capacitance that the flow uses. In route-4 this
+# cost 0.19 ns of setup, and in route-5 six SRAM data pins came 7% over the
+# slew limit and one flop 4% over its load, none of them seen in the flow.
 set setup_margin       0.20
 set electrical_margin  15
 
 set hold_margin        0.10
 
-# Hold at the SRAM inputs fell from +0.084 ns after the tree to +0.007 ns at
-# sign-off in route-5, since the SRAM clocks lead their flops. A margin of
-# 0.20 ns on every endpoint took 7,775 hold buffers (mostly scan paths), so
-# the SRAM inputs alone get delay cells up to their own margin.
+# The SRAM inputs alone get delay cells up to a hold margin of 0.2 ns. Their
+# hold fell from +0.084 ns after the tree to +0.007 ns at sign-off in
+# route-5, because the SRAM clocks lead their flops. The same margin on every
+# endpoint took 7,775 hold buffers, mostly on scan paths.
 set sram_hold_margin   0.20
 set sram_hold_cell     sg13g2_dlygate4sd1_1
 set sram_hold_rounds   3
@@ -81,8 +79,8 @@ set route_iterations   64
 # Finish
 # ----------------------------------------------------------------------------
 
-# Fill only. Decap cells carry Metal1 beyond the rails and are kept out once
-# the wires are in.
+# Decap cells are left out, because they carry Metal1 beyond the rails and
+# the fill goes in after routing.
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------

@@ -8,9 +8,8 @@ read_liberty -corner slow $sram_slow_lib
 read_liberty -corner fast $cell_fast_lib
 read_liberty -corner fast $sram_fast_lib
 
-# A constraint that names nothing stops the stage, as in placement. Read
-# after the tree, the port budgets take their reference register from it.
-# Functional mode also takes the scan ports' budgets from a file of their own.
+# A constraint that names nothing stops the stage. Functional mode also reads
+# the scan port budgets from a separate file.
 proc read_constraints {mode} {
     set files [list constraints/tsa_$mode.sdc]
     if {$mode eq "func"} { lappend files constraints/tsa_func_scan.sdc }
@@ -24,6 +23,7 @@ proc read_constraints {mode} {
     }
 }
 
+# Wire RC, routing layers and dont_use cells
 proc setup_rc {} {
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
@@ -31,8 +31,7 @@ proc setup_rc {} {
     foreach cell $::dont_use { set_dont_use [get_lib_cells $cell] }
 }
 
-# Setup slack at the slow corner and hold slack at the fast one, with the
-# other corner's figure beside each.
+# Slack summary at both corners
 proc slack {corner side} {
     return [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]
 }

@@ -87,6 +87,7 @@ proc read_flop {sram} {
     error "no read-data bit of [plain [$sram getName]] reaches a flop through buffers alone"
 }
 
+# One tap buffer per SRAM
 set tap_master [[ord::get_db] findMaster [lindex $cts_buffers 1]]
 foreach sram $srams {
     set net [[[read_flop $sram] findITerm CLK] getNet]
@@ -134,6 +135,7 @@ summary tree
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 
+# Rebuffer chains, as in placement
 set chained {}
 foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
@@ -160,7 +162,7 @@ summary setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 detailed_placement
 
-# The SRAM inputs keep a larger hold margin at the fast corner: each pin
+# The SRAM inputs keep a larger hold margin at the fast corner. Each input
 # under it gets a delay cell in front, for a few rounds.
 proc sram_hold_repair {} {
     global sram_hold_margin sram_hold_cell sram_hold_rounds
@@ -212,6 +214,7 @@ report_checks -path_delay max -scenes slow -from $sram_cells -group_path_count 6
     -endpoint_path_count 1 -format full_clock_expanded -digits 3 > $run_dir/reports/cts_sram.rpt
 set sram_slack [get_property [lindex [find_timing_paths -path_delay max -from $sram_cells] 0] slack]
 
+# Summary
 set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -39,7 +39,7 @@ foreach net {VDD VSS} {
 set antennas [check_antennas -report_file $run_dir/reports/antenna_final.rpt]
 if {$antennas} { lappend problems "$antennas nets break the antenna rule" }
 
-# The router's last count, from the route stage.
+# Router violations from the route stage
 set handle [open $run_dir/reports/route.rpt]
 regexp -line {^router_violations\s+(\d+)} [read $handle] -> router_violations
 close $handle
@@ -81,6 +81,7 @@ report_checks -path_delay min -scenes fast -group_path_count $report_paths \
 report_clock_skew -setup -scenes slow -digits 3 > $run_dir/reports/final_skew.rpt
 report_clock_skew -hold -scenes fast -digits 3 >> $run_dir/reports/final_skew.rpt
 
+# SRAM read paths with both clock arrivals
 set sram_cells [get_cells -of_objects [get_pins */A_CLK]]
 report_checks -path_delay max -scenes slow -from $sram_cells -group_path_count 6 \
     -endpoint_path_count 1 -format full_clock_expanded -digits 3 > $run_dir/reports/final_sram.rpt

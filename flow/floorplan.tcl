@@ -82,8 +82,8 @@ proc outline {steps} {
     return [list $width $height $ux $uy [expr {($ux - $core_lx) * ($uy - $core_ly)}]]
 }
 
-# The smallest such die at which this netlist meets the target utilization.
-# It is reported for every netlist; it set the frozen outline below.
+# The smallest such die that meets the target utilization is reported for
+# every netlist. It set the frozen outline below.
 set steps [expr {int(sqrt($core_needed / $aspect) / $row_height)}]
 while {1} {
     lassign [outline $steps] sized_width sized_height - - sized_core_area
@@ -91,9 +91,9 @@ while {1} {
     incr steps
 }
 
-# RTL freeze: the outline is the die that 52% gave the base netlist of the
-# frozen RTL (925,351.3 um2 of cells, 51.98%, doc/spec.rst section 9.7), in
-# rows of 3.78 um. It stays for every later netlist of the block.
+# The outline is frozen at the die that 52% gave the base netlist at RTL
+# freeze, 925,351.3 um2 of cells at 51.98% (the specification, section 9.7).
+# Every later netlist of the block keeps it.
 set frozen_rows 318
 lassign [outline $frozen_rows] die_width die_height core_ux core_uy core_area
 
@@ -106,6 +106,7 @@ initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
+# Utilization in the frozen outline
 set utilization [expr {100.0 * $cell_area / ($core_area - $footprints)}]
 
 # ----------------------------------------------------------------------------
@@ -153,6 +154,7 @@ foreach {slot x y orientation} $placements {
     $inst setPlacementStatus FIRM
 }
 
+# SRAM box in microns
 proc sram_box {slot} {
     set bbox [[dict get $::slots $slot] getBBox]
     return [lmap edge [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] {
@@ -173,6 +175,7 @@ foreach slot [dict keys $slots] {
                                   [expr {min($core_ux, $ux + $halo)}] [expr {min($core_uy, $uy + $halo)}]]
 }
 
+# Channels between window banks
 foreach {first second} {window0 window2 window1 window3} {
     lassign [sram_box $first] lx ly ux uy
     create_blockage -region [list $ux $ly [lindex [sram_box $second] 0] $uy]
@@ -184,6 +187,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pins
 # ----------------------------------------------------------------------------
 
+# Middle band and south gap
 set band_low  [expr {$core_ly + $sram_height + $halo}]
 set band_high [expr {$core_uy - $sram_height - $halo}]
 set gap_low   [expr {[lindex [sram_box window3] 2] + $halo}]
@@ -204,7 +208,7 @@ proc ports {patterns} {
     return $names
 }
 
-# Pins spread evenly between two coordinates along one edge.
+# Even spread along one edge
 proc spread {names side layer low high} {
     global die_width die_height track_x track_y
     set count [llength $names]
@@ -224,6 +228,7 @@ proc spread {names side layer low high} {
     }
 }
 
+# Sample stream and clk_ddc, west edge
 set west_middle [expr {($band_low + $band_high) / 2.0}]
 set sample_data [ports {s_axis_tdata*}]
 spread [lrange $sample_data 0 15] west $west_layer \
@@ -233,6 +238,7 @@ spread [ports {clk_ddc rst_ddc_n}] west $west_layer \
 spread [concat [lrange $sample_data 16 end] [ports {s_axis_tuser s_axis_tvalid s_axis_tready}]] \
     west $west_layer [expr {$west_middle + $clock_pin_gap}] $band_high
 
+# Result stream, east edge
 spread [ports {m_axis_tdata* m_axis_tvalid m_axis_tready}] east $east_layer $band_low $band_high
 
 # clk_core stands at the middle of the south row's free gap, rst_core_n
@@ -247,6 +253,7 @@ spread [ports {scan_in* scan_en test_mode}] south $south_layer \
 spread [ports {scan_out*}] south $south_layer \
     [expr {$gap_middle + 2.0 * $clock_pin_gap}] $gap_high
 
+# Pins fixed
 set unplaced {}
 foreach bterm [$block getBTerms] {
     if {![llength [$bterm getBPins]]} {

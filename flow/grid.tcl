@@ -55,6 +55,7 @@ pdngen
 # Checks and checkpoint
 # ----------------------------------------------------------------------------
 
+# Supply pins on a net
 set block [ord::get_db_block]
 set floating {}
 foreach inst [$block getInsts] {

@@ -28,6 +28,7 @@ global_connect
 estimate_parasitics -placement
 summary repaired
 
+# Reports
 report_checks -path_delay min -scenes fast -group_path_count $report_paths \
     -digits 3 > $run_dir/reports/hold_timing.rpt
 

@@ -29,11 +29,11 @@ foreach cell $dont_use { set_dont_use [get_lib_cells $cell] }
 # ----------------------------------------------------------------------------
 
 # Each read-data bit of an SRAM goes straight into a flop at the macro's pin
-# edge (plan section 4: about 1.2 ns are left after the clock-to-output).
-# The capture flops are put on the first two rows outside the halo, under
-# their pins, in two staggered rows since a flop is wider than the pin
-# pitch, and held there through placement. A read-data bit that reaches
-# anything but a flop's D pin stops the run.
+# edge, because about 1.2 ns are left after the SRAM's clock-to-output. The
+# capture flops are placed under their pins on the first two rows outside the
+# halo, staggered because a flop is wider than the pin pitch, and are held
+# there through placement. A read-data bit that reaches anything but a flop's
+# D pin stops the run.
 proc capture_rows {sram} {
     global halo
     set block [ord::get_db_block]
@@ -165,6 +165,7 @@ if {![llength [get_pins -quiet $compare_pattern]]} {
 report_checks -path_delay max -to [get_pins $compare_pattern] \
     -fields {slew capacitance fanout} -digits 3 > $run_dir/reports/place_compare.rpt
 
+# Summary
 set summary [open $run_dir/reports/place.rpt w]
 puts $summary [format "%-22s %12.3f" wns_ns [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-22s %12.3f" tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]

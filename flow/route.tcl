@@ -22,8 +22,8 @@ set block [ord::get_db_block]
 # A net into the inputs of more than one SRAM gets a buffer at each SRAM's
 # pins, which then drives that SRAM alone. In route-6 one buffer drove the
 # same data bit of window banks 1 and 3 over about 600 um of wire, and the
-# pins came 7% over their slew limit at sign-off while the global-route
-# estimate saw none. Nets from tie cells stay as they are.
+# pins came 7% over their slew limit at sign-off with no violation in the
+# global-route estimate. Nets from tie cells are left as they are.
 set sram_split_buffer sg13g2_buf_4
 
 proc split_sram_nets {buffer_cell} {
@@ -141,13 +141,15 @@ summary global
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
 
-# Wires seen by the router are longer than the placement estimate. The
-# design is routed afresh after repair, since the incremental router stopped
-# on a corrupt edge count (GRT-0229, usage 65534) once the repaired cells
-# were legalized. A full global route takes under a minute here.
-# The global-route estimate reads about 0.6 ns worse than extraction (route-4:
-# -0.407 ns after this repair, +0.180 ns extracted), so setup is repaired
-# here without the tree stage's margin.
+# Repair runs again on the router's wires, which are longer than those of
+# the placement estimate. The design is then routed afresh, because the
+# incremental router stopped on a corrupt edge count (GRT-0229, usage 65534)
+# once the repaired cells were legalized. A full global route takes under a
+# minute here.
+#
+# Setup is repaired without the tree stage's margin, because the global-route
+# estimate reads about 0.6 ns worse than extraction. In route-4 it read
+# -0.407 ns after this repair against +0.180 ns extracted.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
@@ -191,11 +193,12 @@ while {[check_antennas -report_file $run_dir/reports/antenna_route.rpt] && $roun
 # Report and checkpoint
 # ----------------------------------------------------------------------------
 
-# The router writes its report even when it is empty.
+# Router violations. The report is written even when it is empty.
 set handle [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 
+# Summary
 set summary [open $run_dir/reports/route.rpt w]
 puts $summary [format "%-22s %12d" router_violations $violations]
 puts $summary [format "%-22s %12d" antenna_rounds $rounds]

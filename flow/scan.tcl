@@ -20,14 +20,14 @@ foreach cell $dont_use { set_dont_use [get_lib_cells $cell] }
 # Ties and buffers
 # ----------------------------------------------------------------------------
 
-# The area script of synthesis buffers for its own delay model. Placement
-# repair buffers again with real distances.
+# Synthesis buffers are removed, because the area script placed them for its
+# delay model. Placement repair buffers again with real distances.
 remove_buffers
 
-# Every flop has a reset pin, so each flop without a reset in the RTL has its
-# pin tied high. One tie cell per load would add about 9,800 cells, so each
-# tie serves up to the kit's fanout limit of loads, taken in name order so
-# that a tie serves neighbours of one register.
+# Each tie cell is shared by up to the kit's fanout limit of loads, taken in
+# name order so that a tie serves the bits of one register. Every flop of the
+# kit has a reset pin, which is tied high where the RTL has no reset, and one
+# tie per load would add about 9,800 cells.
 set block [ord::get_db_block]
 set tie_count 0
 foreach {cell pin} [concat $tie_low $tie_high] {
@@ -68,6 +68,7 @@ scan_replace
 # Checkpoint and area
 # ----------------------------------------------------------------------------
 
+# Scan flops and area
 set block [ord::get_db_block]
 set cell_area 0.0
 set cells 0
@@ -89,6 +90,7 @@ if {[llength $plain_flops]} {
     error "[llength $plain_flops] flops have no scan twin, first [lindex $plain_flops 0]"
 }
 
+# Report
 set report [open $run_dir/reports/scan.rpt w]
 puts $report [format "%-20s %12d" cells $cells]
 puts $report [format "%-20s %12.1f" cell_area_um2 $cell_area]

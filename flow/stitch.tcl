@@ -81,7 +81,7 @@ proc follower {inst} {
     return [lindex $found 0]
 }
 
-# Each unit is {x y flops...}, placed at its first flop.
+# A unit is a list of x, y and its flops, located at its first flop.
 proc units {flops} {
     set followers {}
     set pairs {}
@@ -162,6 +162,7 @@ if {[info exists ::env(STITCH_CASE)]} {
 # Stitching
 # ----------------------------------------------------------------------------
 
+# Port nets and cell masters
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
 set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_2]
@@ -193,6 +194,7 @@ set index 0
 foreach chain $chains {
     foreach inst $chain { [$inst findITerm SCE] connect $scan_enable }
 
+    # scan_in buffer and shift path
     set input [port_buffer scan_in_buffer_$index "scan_in\[$index\]"]
     [$input findITerm A] connect [[$block findBTerm "scan_in\[$index\]"] getNet]
     set net [odb::dbNet_create $block scan_in_buffered_$index]
@@ -242,6 +244,7 @@ foreach chain $chains {
 # Checks
 # ----------------------------------------------------------------------------
 
+# Open scan pins and chain ends
 set problems {}
 foreach inst [concat $core_flops $ddc_flops] {
     foreach pin {SCD SCE} {
@@ -261,9 +264,9 @@ if {[llength $problems]} { error "[llength $problems] stitching faults, first [l
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# Both modes hold scan_en by case analysis, and repair skips a constant net,
-# which would leave every SE pin on one net. The case is lifted here so that
-# the enable gets its buffer tree.
+# The case analysis on scan_en is lifted so that the enable gets a buffer
+# tree. Both modes hold scan_en constant, and repair skips a constant net,
+# which would leave every SE pin on one net.
 unset_case_analysis [get_ports scan_en]
 
 global_connect

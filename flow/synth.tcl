@@ -9,6 +9,7 @@ package require json
 set run_dir $::env(RUN_DIR)
 file mkdir $run_dir/reports
 
+# Design description
 set handle [open $::env(DESIGN_JSON)]
 set design [json::json2dict [read $handle]]
 close $handle
@@ -66,6 +67,7 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
+# Flops
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 
@@ -73,6 +75,7 @@ dfflibmap -liberty $cell_slow_lib {*}$dont_use_args
 opt
 setundef -zero
 
+# Logic
 set constraints $run_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell $synth_driver"
@@ -84,6 +87,7 @@ close $handle
 abc -script $synth_abc -liberty $cell_slow_lib {*}$dont_use_args \
     -constr $constraints -D $synth_clock_ps
 
+# Ties and checks
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
@@ -127,8 +131,8 @@ dict for {module figures} [dict get $stat modules] {
             if {[string match sg13g2_*df* $cell]} { incr flops $count }
         }
     }
-    # Standard-cell area only: the top's figure holds its units, a unit's
-    # its SRAMs.
+    # Standard-cell area only. The top's figure includes its units, and a
+    # unit's figure includes its SRAMs.
     if {$name eq $top} {
         set top_area $area
         set top_row [list $logic $buffers $ties $flops]

@@ -27,8 +27,8 @@ read_db $run_dir/$stem.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# One extraction with the nominal rules serves every corner, as at sign-off:
-# the slow and fast files differ from it only in their capacitance unit.
+# One extraction with the nominal rules serves every corner, as at sign-off.
+# The slow and fast files differ from it only in their capacitance unit.
 set signoff_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.12 fast 0.88}
 
@@ -52,6 +52,7 @@ if {$corner eq "typ"} {
     close $handle
     if {$cuts == 0} { error "$tech_lef: no cut layer resistance found" }
 
+    # Extraction and scaled copies
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $signoff_rules
     write_spef $views/${name}_typ.spef
@@ -123,7 +124,8 @@ if {$mode eq "func"} {
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
-    # The run folder may hold links to another run's files: copy their content.
+    # Files are copied by content, because the run folder may hold links to
+    # another run's files.
     exec cp --dereference $run_dir/$stem.v $views/$name.v
     exec cp --dereference $run_dir/$stem.gds $views/$name.gds
 }
