@@ -21,6 +21,7 @@ bench["files"] = [str(source / name) for name in bench["files"]]
 bench["data"] = ["tests/cases/final"]
 bench["plusargs"] = bench["plusargs"] + ["+test=second"]
 
+# Every source present
 for name in design["files"] + bench["files"]:
     if not (ROOT / name).is_file():
         raise SystemExit(f"design.py: {name} is missing from the patched copy")

@@ -40,6 +40,7 @@ foreach line $lines {
 }
 if {![dict size $cuts]} { error "$tech_lef gives no cut layer a resistance" }
 
+# Cut resistance into the database
 dict for {layer ohms} $cuts {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     puts [format "cut %-10s %6.2f ohm" $layer $ohms]

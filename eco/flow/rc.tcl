@@ -9,10 +9,12 @@
 # with the slow library alone has one scene and takes the slow scale.
 set capacitance_scale {slow 1.12 fast 0.88 default 1.12}
 
+# Platform RC lines
 set handle [open $platform_dir/setRC.tcl]
 set rc_lines [regexp -all -inline -line {^set_(?:layer|wire)_rc .*-capacitance\s+\S+.*$} [read $handle]]
 close $handle
 
+# Scaled RC per scene
 set scaled {}
 foreach scene [sta::scenes] {
     set name [expr {[string match _* $scene] ? [$scene name] : $scene}]

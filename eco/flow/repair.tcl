@@ -60,6 +60,7 @@ proc pin_list {net} {
     return [lsort $pins]
 }
 
+# One summary line
 proc figure {handle name format value} {
     puts $handle [format "%-26s $format" $name $value]
 }
@@ -78,6 +79,7 @@ set block [ord::get_db_block]
 read_spef -corner slow $run_dir/6_final_slow.spef
 read_spef -corner fast $run_dir/6_final_fast.spef
 
+# Repair triggers
 summary extracted
 set setup_before [slack slow max]
 set hold_before  [slack fast min]
@@ -91,6 +93,7 @@ if {$load_before < $eco_electrical_margin} { lappend reasons "load headroom [for
 if {[llength $fanout_before]} { lappend reasons "fanout [lindex $fanout_before 0]" }
 puts "repair: [expr {[llength $reasons] ? [join $reasons {, }] : {none needed}}]"
 
+# Counts for the summary
 set added 0
 set resized 0
 set removed 0
@@ -109,11 +112,13 @@ if {[llength $reasons]} {
 
     set masters [dict create]
     foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    # Pins of every net, to find the nets to route again
     set net_pins [dict create]
     foreach net [$block getNets] {
         if {![$net isSpecial]} { dict set net_pins [$net getName] [pin_list $net] }
     }
 
+    # Incremental global route
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -135,11 +140,11 @@ if {[llength $reasons]} {
         if {[llength $held]} { unset_dont_touch $held }
     }
 
-    # The edited nets carry no parasitics until they are extracted again, so
-    # the margins stand in for their wires. The global routes that the
-    # incremental router takes from the database do not join every net's
-    # pins, and rebuffering stopped on one (RSZ-0074 on _22699_), so setup is
-    # mended by sizing, pin swaps and buffer removal alone.
+    # Setup is mended by sizing, pin swaps and buffer removal alone. The
+    # global routes that the incremental router takes from the database do
+    # not join every net's pins, and rebuffering stopped on one (RSZ-0074 on
+    # _22699_). The edited nets carry no parasitics until they are extracted
+    # again, and the margins stand in for their wires.
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct
 
@@ -197,6 +202,7 @@ if {[llength $reasons]} {
         incr rounds
     }
 
+    # Router violations and new diodes
     set handle [open $drc_report]
     set router_violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
@@ -214,6 +220,7 @@ if {[llength $reasons]} {
     global_connect
 
 } else {
+    # Router violations from the route stage
     set handle [open $run_dir/reports/route.rpt]
     regexp -line {^router_violations\s+(\d+)} [read $handle] -> router_violations
     close $handle
@@ -271,12 +278,14 @@ set setup_after [slack slow max]
 set hold_after  [slack fast min]
 lassign [limits] slew_after load_after fanout_after
 
+# Verdict
 if {$setup_after < 0} { lappend problems "setup [format %.3f $setup_after] ns at the slow corner" }
 if {$hold_after < 0}  { lappend problems "hold [format %.3f $hold_after] ns at the fast corner" }
 if {$slew_after < 0}  { lappend problems "a slew [format %.1f [expr {-$slew_after}]]% over its limit" }
 if {$load_after < 0}  { lappend problems "a load [format %.1f [expr {-$load_after}]]% over its limit" }
 foreach driver $fanout_after { lappend problems "fanout over its limit at [lindex $driver 0] ([lindex $driver 1])" }
 
+# Reports
 report_checks -path_delay max -scenes slow -group_path_count $report_paths \
     -fields {slew capacitance fanout} -digits 3 > $run_dir/reports/eco_timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count $report_paths \
