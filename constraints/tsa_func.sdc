@@ -22,9 +22,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds the test pins low. The flow reads this file alone up
-# to placement, so functional paths alone steer placement and repair, and
-# the shift constraints are only checked there.
+# Functional mode holds the test pins low. Up to placement the flow reads
+# this file alone, so that functional paths steer placement and repair and
+# the shift constraints are only checked.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -77,7 +77,7 @@ set_input_delay  {*}$outside -min 0.0 [get_ports m_axis_tready]
 # keeps the skew between its bits below one count.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_write_gray_sync/first_stage*]
-# Write pointer: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_write_gray_sync/first_stage*]
 
@@ -85,7 +85,7 @@ set_false_path -hold -from [get_clocks clk_ddc] \
 # write pointer.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_read_gray_sync/first_stage*]
-# Read pointer: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_read_gray_sync/first_stage*]
 
@@ -94,22 +94,22 @@ set_false_path -hold -from [get_clocks clk_core] \
 # leaves a full period of margin.
 set_max_delay 7.272 -ignore_clock_latency -from [get_cells u_sample_fifo/memory*] \
     -to [get_cells u_sample_fifo/read_data*]
-# FIFO words: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_cells u_sample_fifo/memory*] \
     -to [get_cells u_sample_fifo/read_data*]
 
 # Flush request, a level into its clk_core synchronizer. One core period.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_flush_request_sync/first_stage*]
-# Flush request: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_flush_request_sync/first_stage*]
 
 # Flush acknowledgement, a level into its clk_ddc synchronizer. One core
-# period.
+# period, like the flush request.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_flush_ack_sync/first_stage*]
-# Flush acknowledgement: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_flush_ack_sync/first_stage*]
 
@@ -120,10 +120,10 @@ set_false_path -hold -from [get_clocks clk_core] \
 # rst_core_n is asserted asynchronously and released through its reset
 # synchronizer. One core period bounds the wire to the synchronizer's clears.
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_core_n]
-# rst_core_n: an asynchronous input has no hold relation to clk_core.
+# Hold is not checked, since the input is asynchronous to clk_core.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_ddc_n, likewise into the clk_ddc reset synchronizer.
+# rst_ddc_n is bounded in the same way into the clk_ddc reset synchronizer.
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_ddc_n]
-# rst_ddc_n: an asynchronous input has no hold relation to clk_ddc.
+# Hold is not checked, since the input is asynchronous to clk_ddc.
 set_false_path -hold -from [get_ports rst_ddc_n]

@@ -22,7 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds both test pins high: every flop shifts, every clock gate
+# Shift mode holds both test pins high. Every flop shifts, every clock gate
 # is open and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
@@ -75,6 +75,7 @@ set core_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 set core_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                   scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 
+# Chains 0 to 7 and scan_en, clk_core
 set outside [at_mean_arrival clk_core]
 set_input_delay  {*}$outside -max 10.0 [get_ports $core_chains]
 set_input_delay  {*}$outside -min 0.0  [get_ports $core_chains]
@@ -83,6 +84,7 @@ set_output_delay {*}$outside -min 0.0  [get_ports $core_outputs]
 set_input_delay  {*}$outside -max 10.0 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0.0  [get_ports scan_en]
 
+# Chain 8, clk_ddc
 set outside [at_mean_arrival clk_ddc]
 set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[8]}]
@@ -93,14 +95,15 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[8]}]
 # Sample FIFO crossings
 # ----------------------------------------------------------------------------
 
-# The two clocks share a 4 ps grid, so without a bound each crossing would be
-# timed as a synchronous path with a few picoseconds of window.
+# The crossings keep the bounds of functional mode, one core period of
+# 7.272 ns. Without a bound each crossing would be timed as a synchronous
+# path between the two 40 ns clocks.
 
-# Write pointer, Gray coded, into its clk_core synchronizer. One core period
-# keeps the skew between its bits below one count.
+# Write pointer, Gray coded, into its clk_core synchronizer. One functional
+# core period keeps the skew between its bits below one count.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_write_gray_sync/first_stage*]
-# Write pointer: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_write_gray_sync/first_stage*]
 
@@ -108,31 +111,32 @@ set_false_path -hold -from [get_clocks clk_ddc] \
 # write pointer.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_read_gray_sync/first_stage*]
-# Read pointer: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_read_gray_sync/first_stage*]
 
 # FIFO words read into clk_core. A word is read only after the write pointer
-# that covers it has passed the two-flop synchronizer, so one core period
-# leaves a full period of margin.
+# that covers it has passed the two-flop synchronizer, so one functional core
+# period leaves a full period of margin.
 set_max_delay 7.272 -ignore_clock_latency -from [get_cells u_sample_fifo/memory*] \
     -to [get_cells u_sample_fifo/read_data*]
-# FIFO words: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_cells u_sample_fifo/memory*] \
     -to [get_cells u_sample_fifo/read_data*]
 
-# Flush request, a level into its clk_core synchronizer. One core period.
+# Flush request, a level into its clk_core synchronizer. One functional core
+# period.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_flush_request_sync/first_stage*]
-# Flush request: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_ddc] \
     -to [get_cells u_sample_fifo/u_flush_request_sync/first_stage*]
 
-# Flush acknowledgement, a level into its clk_ddc synchronizer. One core
-# period.
+# Flush acknowledgement, a level into its clk_ddc synchronizer. One
+# functional core period.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_flush_ack_sync/first_stage*]
-# Flush acknowledgement: no hold relation between asynchronous clocks.
+# Hold is not checked, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] \
     -to [get_cells u_sample_fifo/u_flush_ack_sync/first_stage*]
 
@@ -144,10 +148,10 @@ set_false_path -hold -from [get_clocks clk_core] \
 # directly. Half the shift cycle bounds that net, since the tester releases
 # the reset with the clocks stopped.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_core_n]
-# rst_core_n: an asynchronous input has no hold relation to clk_core.
+# Hold is not checked, since the input is asynchronous to clk_core.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_ddc_n, likewise to every clk_ddc clear.
+# rst_ddc_n is bounded in the same way to every clk_ddc clear.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_ddc_n]
-# rst_ddc_n: an asynchronous input has no hold relation to clk_ddc.
+# Hold is not checked, since the input is asynchronous to clk_ddc.
 set_false_path -hold -from [get_ports rst_ddc_n]
