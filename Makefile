@@ -15,6 +15,7 @@ export DESIGN_JSON := design.json
 # yosys-abc hangs where TMPDIR is long.
 export TMPDIR := /tmp
 
+# RTL sources
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DEFAULT_GOAL := place
@@ -253,8 +254,8 @@ define final_stage
 	@$(2) > $(FINAL_LOGS)/$(1).log 2>&1 || { tail -30 $(FINAL_LOGS)/$(1).log; exit 1; }
 endef
 
-# The patch must apply exactly: an offset or fuzz stops the build as well as
-# a rejected hunk.
+# The patch must apply exactly. An offset or fuzz stops the build, as a
+# rejected hunk does.
 INPUTS_final_eco := $(RTL) tb/tsa_tb.sv design.json eco/tsa_final.patch eco/design.py
 
 $(FINAL_JSON): $(FINAL)/eco.digest
@@ -428,9 +429,10 @@ check-final-mutants: eco
 # Hand-off views
 # ============================================================================
 
-# Hand-off views of a routed revision: GDS, LEF, netlist, SPEF, and Liberty
-# at three corners, one OpenROAD session each; the typical session extracts
-# once for all. A finished run is named by its folder and revision:
+# The hand-off views of a routed revision are GDS, LEF, netlist, SPEF and
+# Liberty at three corners, with one OpenROAD session a corner. The typical
+# session extracts once for all corners. A finished run is named by its
+# folder and revision, for example:
 #   make views VIEWS_RUN=FOLDER VIEWS_NAME=tsa_final
 VIEWS_RUN  ?= $(BUILD)
 VIEWS_NAME ?= $(TOP)
@@ -453,9 +455,9 @@ views: $(VIEWS_RUN)/$(VIEWS_STEM).gds
 	$(call view_session,shift,CORNER=slow MODE=shift)
 	@ls $(VIEWS_RUN)/views
 
-# The views read back against the database; a LEF with a pin on the wrong
-# edge and a Liberty without a hold arc must fail. VIEWS_BASE_LEF names the
-# base revision's LEF, whose pins the final revision's must equal.
+# The views are read back against the database, and a LEF with a pin on the
+# wrong edge and a Liberty without a hold arc must fail. VIEWS_BASE_LEF names
+# the base revision's LEF, whose pins the final revision's must equal.
 check-views:
 	@mkdir -p $(VIEWS_LOGS)
 	env $(VIEWS_ENV) python3 tests/check_views.py
@@ -488,12 +490,12 @@ check-views-boundary:
 # Sign-off
 # ============================================================================
 
-# Both levels from the RTL to the GDS, the sign-off command on each level and
-# every own check of both, ending with one line that says whether all passed.
-# The command's verdicts are the sign-off; the checks cover what it does not
-# judge. RELEASE=1 applies the command's release bars; SIGNOFF_JOBS sets its
-# parallel jobs for each level (6 by default). With make -j 2 the two levels
-# are built side by side, eight threads each.
+# Both levels are built from the RTL to the GDS, and the sign-off command and
+# the project's checks run on each, ending with one line that says whether all
+# passed. The command's verdicts are the sign-off, and the checks cover what
+# it does not judge. RELEASE=1 applies the command's release bars, and
+# SIGNOFF_JOBS sets its parallel jobs for each level (6 by default). With
+# make -j 2 the two levels are built side by side, eight threads each.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds $(FINAL)/6_1_eco.gds
 	bash tests/run_signoff.sh
