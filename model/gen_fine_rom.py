@@ -28,7 +28,8 @@ def quarter_sine():
 
 
 def folded(quarter, a):
-    # The RTL looks up the quarter table at r and 64 - r and sets signs by quadrant
+    # Same folding as the RTL, which reads the quarter table at r and 64 - r
+    # and sets the signs by quadrant.
     quadrant, r = divmod(a, QUARTER)
     direct  = quarter[r]
     mirror  = quarter[QUARTER - r]
@@ -51,7 +52,7 @@ def check_folding(quarter):
 # ----------------------------------------------------------------------------
 
 def flat_constant(name, values, bits, indent):
-    # Entry 0 is the least significant field, so the list is written from the top
+    # Written from the top, because entry 0 is the least significant field
     pad   = " " * indent
     count = len(values)
     lines = [f"{pad}localparam logic [{count * bits - 1}:0] {name} = {{"]

@@ -123,6 +123,8 @@ def window_frame(samples, width):
         c = coefficients[n]
         re = (i_value * c) >> shift
         im = (q_value * c) >> shift
+
+        # Alternate signs move DC to bin 128
         if n & 1:
             re, im = -re, -im
         result.append((re, im))
@@ -323,7 +325,7 @@ def ranked_list(powers):
 
 
 def list_choice(entries):
-    """Entry index of the second peak: the first of entries 1 to 9 outside
+    """Entry index of the second peak, the first of entries 1 to 9 outside
     the exclusion around entry 0."""
     k0 = bitrev8(entries[0][1])
     for index in range(1, len(entries)):
@@ -346,7 +348,7 @@ def second_search(slots):
     entry   = list_choice(entries)
     slot    = entries[entry][1]
 
-    # The list must agree with the plain ranking on every frame.
+    # Cross-check against the full ranking
     if slot != ranked_choice(powers):
         raise AssertionError(f"ranked list chose slot {slot}, ranking slot {ranked_choice(powers)}")
 
@@ -433,7 +435,7 @@ def fine(samples, freq):
 
 
 def settle(phase, freq, previous, freq_tol, phase_tol):
-    # previous is (phase, freq) of frame h - 1, or None when no reference
+    # previous holds (phase, freq) of frame h - 1, or None without a reference
     if previous is None:
         return dict(settled=0, reference=0, phase_step=0, freq_step=0)
     phase_step = signed(phase - previous[0] - HOP_LENGTH * freq, 16)
@@ -602,8 +604,8 @@ class Tsa:
                 self.registers[address] = word & 0xFFFF
             return
 
-        # DROP_COUNT depends on output stalls that the input stream cannot show.
-        # Its data field is masked out of the compare.
+        # Mask the data of DROP_COUNT out of the compare, because it depends on
+        # output stalls that the input stream cannot show.
         mask = RECORD_MASK
         if address == ADDRESS_DROP_COUNT:
             mask &= ~0xFFFF
