@@ -25,21 +25,21 @@ CORNERS = {
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", f"{SRAM_MASTER}_fast_1p32V_m55C.lib"),
 }
 
-# Tolerances in ns, model less block.
-# Input checks are the very path figures that write_timing_model takes, so
-# only the Liberty's five decimals and rise against fall remain.
+# Tolerances are in ns, model less block. Input checks can differ only by
+# the Liberty's five decimals and by rise against fall, because they are the
+# path figures that write_timing_model takes.
 INPUT_TOLERANCE = 0.005
-# The model drives its output tables with the lumped net capacitance, where
-# the block's timer reduces the extracted RC net, so the model's
-# clock-to-output reads up to about 50 ps slower at the block's 10 fF. It may
-# never read faster.
+# The model's clock-to-output reads up to about 50 ps slower at the block's
+# 10 fF, because the model drives its output tables with the lumped net
+# capacitance where the block's timer reduces the extracted RC net. It must
+# not read faster.
 OUTPUT_MAX_RANGE = (-0.005, 0.080)
-# The model has one clock-to-output table, the latest path, which the chip
-# also reads for hold, so its earliest output may read late. The chip keeps
-# this much hold margin at the block's outputs.
+# The earliest output may read late, because the model has one
+# clock-to-output table (the latest path) and the chip reads it for hold
+# too. The chip keeps this much hold margin at the block's outputs.
 OUTPUT_MIN_LIMIT = 0.150
 
-# Arcs by port in functional mode: (timing type, related clock).
+# Expected arcs in functional mode, as (timing type, related clock)
 SETUP_HOLD_CORE = {("setup_rising", "clk_core"), ("hold_rising", "clk_core")}
 SETUP_HOLD_DDC = {("setup_rising", "clk_ddc"), ("hold_rising", "clk_ddc")}
 CLOCK_TREE = {("min_clock_tree_path", ""), ("max_clock_tree_path", "")}
@@ -50,7 +50,7 @@ EXPECTED_ARCS = [
     (r"s_axis_tready",               {("rising_edge", "clk_ddc")}),
     (r"m_axis_tdata\[\d+\]|m_axis_tvalid", {("rising_edge", "clk_core")}),
     # The resets are timed by set_max_delay with no hold relation, which the
-    # model states as a setup arc alone; rst_core_n also clears the sample
+    # model states as a setup arc alone. rst_core_n also clears the sample
     # side through that side's reset synchronizer.
     (r"rst_core_n",                  {("setup_rising", "clk_core"), ("setup_rising", "clk_ddc")}),
     (r"rst_ddc_n",                   {("setup_rising", "clk_ddc")}),
@@ -244,6 +244,7 @@ if os.environ.get("VIEWS_CASE"):
 missing = [label for label, path in files.items() if not path.is_file() or path.stat().st_size == 0]
 verdict("files", not missing, f"missing or empty: {listed(missing)}" if missing else f"{len(files)} views in {VIEWS}")
 
+# Capacitance unit of each SPEF, scaled by corner
 spef_units = {}
 for corner in CORNERS:
     path = files[f"spef_{corner}"]
@@ -263,6 +264,7 @@ verdict("netlist", module == TOP and len(ports) > 0, f"module {module}, {len(por
 # Block figures, one corner a session
 # ----------------------------------------------------------------------------
 
+# Wrapper with the block's ports, for the model's session
 wrapper = WORK / "wrapper.v"
 buses = {}
 for port, direction in ports.items():
@@ -297,6 +299,7 @@ if figures is None:
     print(f"{passed} passed, {failed} failed")
     sys.exit(1)
 
+# Outline
 x0, y0, x1, y1 = figures["die"]
 width, height = round(x1 - x0, 3), round(y1 - y0, 3)
 size_ok = lef["size"] is not None and abs(lef["size"][0] - width) < 0.001 and abs(lef["size"][1] - height) < 0.001
@@ -311,6 +314,7 @@ def edge(shape):
     return sides[0] if len(sides) == 1 else "none"
 
 
+# Signal pins by layer and edge
 wrong = []
 for port, direction in ports.items():
     pin = lef["pins"].get(port)
@@ -328,6 +332,7 @@ verdict("lef_pins", not wrong,
         "; ".join(wrong[:3]) + (f" and {len(wrong) - 3} more" if len(wrong) > 3 else "")
         if wrong else f"{len(ports)} ports on the layer and edge of their BTerms")
 
+# Supply pins
 extra = set(lef["pins"]) - set(ports) - set(SUPPLIES)
 supply_wrong = []
 for supply, use in SUPPLIES.items():
@@ -342,6 +347,7 @@ verdict("lef_supplies", not supply_wrong and not extra,
         f"wrong: {supply_wrong}, unknown pins: {listed(extra)}" if supply_wrong or extra
         else "VDD and VSS on " + " ".join(sorted({shape[0] for supply in SUPPLIES for shape in lef["pins"][supply]["shapes"]})))
 
+# Same abstract as the base revision
 base_lef = os.environ.get("VIEWS_BASE_LEF")
 if base_lef:
     base = lef_macro(Path(base_lef))
@@ -390,6 +396,7 @@ for corner in CORNERS:
 
     if corner not in block or corner not in model:
         continue
+    # Port timing, model against block
     own = block[corner]["timing"]
     view = model[corner]["timing"]
     keys = {key[1:] for key in own if key[0] == "plain"} | {key[1:] for key in view}
@@ -420,12 +427,13 @@ for corner in CORNERS:
             else f"{len(keys)} port figures; model less block: checks {largest['input']:+.3f}, "
                  f"clock-to-output {largest['max']:+.3f} latest, {largest['min']:+.3f} earliest ns")
 
+    # Derated block against the model
     derate_gap = {}
     for (label, port, kind, clock), value in own.items():
         if label != "derated" or ("plain", port, kind, clock) not in view:
             continue
         model_value = view[("plain", port, kind, clock)]
-        # Positive where the derated block is worse than the model.
+        # Positive where the derated block is worse than the model
         gap = value - model_value if kind in ("setup", "hold", "max") else model_value - value
         group = "input" if kind in ("setup", "hold") else kind
         derate_gap[group] = max(derate_gap.get(group, gap), gap)

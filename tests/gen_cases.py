@@ -29,9 +29,10 @@ def package_width():
 WIDTH = package_width()
 
 # ----------------------------------------------------------------------------
-# Script operations and flags (tb/tsa_tb.sv decodes the same values)
+# Script operations and flags
 # ----------------------------------------------------------------------------
 
+# Operation codes must match the decoder in tb/tsa_tb.sv.
 OP_SAMPLE     = 0x0
 OP_CONFIG     = 0x1
 OP_IDLE       = 0x2
@@ -53,13 +54,13 @@ READY_HIGH   = 0x0
 READY_RANDOM = 0x1
 READY_LOW    = 0x2
 
-# Expected records, one a line in peak.hex, fine.hex, reply.hex and, for the
-# final revision, second.hex (type 4, in hop order and in step with peak.hex):
-# segment (2 hex digits, the count of resets before the record's frame or
-# request), flags (1 digit) and the record (16 digits). A line with
-# FLAG_END closes the list. Only replies carry FLAG_MASKED or FLAG_EXACT.
-# The closing line of second.hex holds, in place of a record, the least
-# number of hops that must keep their peak record alone after a flush.
+# Each line of an expected-record file holds the segment (2 hex digits, the
+# number of resets before the record's frame or request), the flags (1 digit)
+# and the record (16 digits). A line with FLAG_END closes the list, and only
+# replies carry FLAG_MASKED or FLAG_EXACT. The final revision adds second.hex
+# with the type 4 records in hop order, in step with peak.hex. Its closing
+# line holds, in place of a record, the least number of hops that must keep
+# their peak record alone after a flush.
 FLAG_MASKED = 0x1
 FLAG_EXACT  = 0x2
 FLAG_END    = 0x8
@@ -115,7 +116,7 @@ class Case:
         if code in (OP_SAMPLE, OP_CONFIG):
             self.words += 1
 
-    # stream position
+    # Stream position
     @property
     def samples_since_flush(self):
         return self.tsa.sample_count
@@ -124,7 +125,7 @@ class Case:
     def frames(self):
         return self.tsa.frames
 
-    # words
+    # Input words
     def sample(self, i, q):
         word = ((i & 0xFFFF) << 16) | (q & 0xFFFF)
         self.op(OP_SAMPLE, word)
@@ -146,7 +147,7 @@ class Case:
         for address in range(6):
             self.read(address)
 
-    # signals
+    # Test signals
     def _tone_words(self, freq, amplitude, count):
         phase = self.phase
         words = []
@@ -198,7 +199,7 @@ class Case:
         count = (-self.samples_since_flush - offset) % HOP
         self.tone(freq, amplitude, count)
 
-    # control
+    # Testbench control
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
 
@@ -253,7 +254,7 @@ class Case:
     def measure(self, first, last):
         self.op(OP_MEASURE, (first << 16) | last)
 
-    # output
+    # Expected files
     def _segment_of(self, kind, index):
         segment = 0
         for boundary in self.boundaries:
@@ -358,7 +359,7 @@ def case_tones():
     half_bin = [0.5, 40.5, 90.5, 126.5, 127.5, 128.5, 170.5, 222.5, 254.5, 255.5]
     bins = [b for pair in zip(on_bin, half_bin) for b in pair] + on_bin[len(half_bin):]
 
-    # Each tone lasts one frame, so every fourth frame holds a single tone.
+    # Each tone lasts one frame, and every fourth frame holds a single tone.
     for k in bins:
         case.phase = case.random.random()
         case.tone(bin_frequency(k), FULL_SCALE, FRAME)
@@ -419,7 +420,7 @@ def case_config():
     amplitude = 0.5 * FULL_SCALE
     freq = pick_settling([(-37.2 + 0.41 * i) / 256 for i in range(12)], amplitude)
 
-    # registers at reset, unknown addresses, writes that must not land
+    # Registers at reset, unknown addresses, writes that must not land
     case.read_all()
     for address in (0x06, 0x7F, 0x80, 0xFF):
         case.read(address)
@@ -431,13 +432,13 @@ def case_config():
     case.read(0x06)
     case.read_all()
 
-    # steady tone until settled, reads among samples
+    # Steady tone until settled, reads among samples
     case.tone(freq, amplitude, 40)
     case.read(HOP_COUNT, ignored=0x55, data=0xFFFF)
     case.tone(freq, amplitude, FRAME - 40 + 3 * HOP)
     case.until_hop_end(freq, amplitude, offset=1)
 
-    # PHASE_TOL 0 just before a hop completes: that frame and later ones unsettled
+    # PHASE_TOL 0 just before a hop completes, unsettling that frame onwards
     case.write(PHASE_TOL, 0x0000)
     case.read(HOP_COUNT)
     strict_from = len(case.frames)
@@ -445,13 +446,13 @@ def case_config():
     case.read(HOP_COUNT)
     case.tone(freq, amplitude, 2 * HOP)
 
-    # PHASE_TOL back just after a hop completes: the next frame settles again
+    # PHASE_TOL restored just after a hop completes, settling the next frame
     case.until_hop_end(freq, amplitude)
     case.write(PHASE_TOL, 0x0200)
     relaxed_from = len(case.frames)
     case.tone(freq, amplitude, 3 * HOP)
 
-    # FREQ_TOL against a slow chirp, with the phase test opened wide
+    # FREQ_TOL against a slow chirp, phase test opened wide
     case.write(PHASE_TOL, 0x1000)
     chirp_from = len(case.frames)
     for _ in range(4 * HOP):
@@ -465,13 +466,14 @@ def case_config():
         freq += 0.03 / 256 / HOP
         case.tone(freq, amplitude, 1)
 
-    # Tolerance boundaries: each frame gets a tolerance of exactly its own
-    # step, or one less. Among candidate jumps before the hop, the one whose
-    # step covers the most register bits not yet covered is taken: bits set
-    # in an exact tolerance (a bit stuck at 0 clears the flag) and bits clear
-    # in a tolerance one less (a bit stuck at 1 sets it). The phase step is
-    # always even, so bit 0 of PHASE_TOL can never change a flag. Between
-    # them, the exact frequency steps must set every FREQ_TOL bit up to 10.
+    # Tolerance boundaries. Each frame gets a tolerance equal to its step, or
+    # one less. Among candidate jumps before the hop, the one whose step
+    # covers the most register bits not yet covered is taken. These are the
+    # bits set in an equal tolerance, where a bit stuck at 0 clears the flag,
+    # and the bits clear in a tolerance one less, where a bit stuck at 1 sets
+    # it. Bit 0 of PHASE_TOL cannot change a flag, because the phase step is
+    # always even. The equal frequency steps must together set every FREQ_TOL
+    # bit up to bit 10.
     case.until_hop_end(freq, amplitude)
     boundary_from = len(case.frames)
     expected = []
@@ -506,7 +508,7 @@ def case_config():
         case.tone(freq, amplitude, HOP)
         expected.append(int(slack == 0))
 
-    # widest tolerances across a jump of most of the band
+    # Widest tolerances across a jump of most of the band
     case.write(FREQ_TOL, 0xFFFF)
     case.write(PHASE_TOL, 0xFFFF)
     case.tone(0.43, amplitude, FRAME)
@@ -514,7 +516,7 @@ def case_config():
     freq = -0.43
     case.tone(freq, amplitude, 4 * HOP)
 
-    # burst of reads, then every register again
+    # Burst of reads, then every register again
     case.write(SCRATCH, 0x0001)
     for address in (SCRATCH, HOP_COUNT, ID, FREQ_TOL, PHASE_TOL, DROP_COUNT, SCRATCH):
         case.read(address)
@@ -633,7 +635,8 @@ def case_core_reset():
     # flush that follows. Reads fill every FIFO entry and are answered
     # before the reset, and the pointer is left a few words past a multiple
     # of 32. A word taken again before the flush would then give a second
-    # reply. The reset is short, so the pointer cannot walk round to zero.
+    # reply. The reset is kept short to stop the pointer walking round to
+    # zero.
     case.tone(freq, amplitude, (4 - 16 - case.words) % 32)
     for address in (ID, FREQ_TOL, PHASE_TOL, SCRATCH) * 4:
         case.read(address)
@@ -656,7 +659,7 @@ def case_ddc_reset():
 
     # Stop long enough for the FIFO to hand every word to the core, then send
     # a few mid-hop samples that the flush may catch in the FIFO. No frame can
-    # complete among them, so the hop number stays known.
+    # complete among them, and the hop number stays known.
     case.idle(240)
     case.tone(-87.3 / 256, amplitude, 8)
     case.ddc_reset(6)
@@ -671,7 +674,7 @@ def case_ddc_reset():
     case.read(HOP_COUNT)
     first_after = case.boundaries[-1][0]
 
-    # a second flush later in the frame pipeline
+    # Second flush later in the frame pipeline
     case.tone(41.9 / 256, amplitude, 2 * HOP + 10)
     case.align(140)
     case.ddc_reset(3)
@@ -712,7 +715,7 @@ def case_resets():
 
     segment(-61.7 / 256)
 
-    # rst_ddc_n while the flush of a core reset is under way
+    # rst_ddc_n during the flush of a core reset
     case.core_reset(20)
     case.idle(2)
     case.ddc_reset(4)
@@ -724,13 +727,13 @@ def case_resets():
     case.core_reset(10)
     segment(-7.9 / 256)
 
-    # both together, released in either order
+    # Both together, released in either order
     case.both_resets(3, ddc_first=True)
     segment(88.8 / 256)
     case.both_resets(5, ddc_first=False)
     segment(-115.2 / 256)
 
-    # two flushes back to back, the first in mid-frame
+    # Two flushes back to back, the first in mid-frame
     case.align(60)
     case.ddc_reset(3)
     case.idle(1)
@@ -755,17 +758,18 @@ def case_second():
     case = Case("second", seed=12)
     pure = []
 
-    # Single tones 17/8 bin apart from bin 0 to bin 255, so every eighth of a
-    # bin appears about 15 times. Each lasts one frame, so every fourth frame
-    # holds a single tone.
+    # Single tones 17/8 bin apart from bin 0 to bin 255, which puts a tone on
+    # every eighth of a bin about 15 times. Each lasts one frame, and every
+    # fourth frame holds a single tone.
     for step in range(121):
         k = step * 17 / 8
         case.phase = case.random.random()
         case.tone(bin_frequency(k), FULL_SCALE, FRAME)
         pure.append((len(case.frames) - 1, ("tone", k)))
 
-    # Tone pairs four to six bins apart, the weaker at half amplitude, then
-    # main peaks at bins 0 to 4 and 251 to 255 with the exclusion across bin 0
+    # Tone pairs four to six bins apart, the weaker at half amplitude. The
+    # last ten put the main peak at bins 0 to 4 and 251 to 255, where the
+    # exclusion spans bin 0.
     pairs  = [(100, 104, phase / 4) for phase in range(4)]
     pairs += [(100, 105, 0.1), (100, 106, 0.7), (100, 96, 0.2), (100, 95, 0.9), (100, 94, 0.4)]
     pairs += [(60.5, 64.5, 0.3), (180.25, 185.75, 0.6), (30, 36, 0.5)]
@@ -790,7 +794,7 @@ def case_second():
         case.chord([steady], 4 * HOP)
         clear.append((len(case.frames) - 1, burst, weak))
 
-    # A zero spectrum, then a flat one from an impulse on the first sample
+    # Zero spectrum, then a flat one from an impulse on the first sample
     case.constant(0, 0, FRAME)
     zero_frame = len(case.frames) - 1
     case.sample(-FULL_SCALE - 1, -FULL_SCALE - 1)
@@ -799,7 +803,7 @@ def case_second():
 
     # Flushes a few cycles after a peak record, most of them before its
     # second-peak record, then m_axis_tready low for six hops. The stall
-    # must still admit two hops, so no flush may leave entries promised.
+    # must still admit two hops, which fails if a flush left entries promised.
     amplitude = 0.6 * FULL_SCALE
     freq = 23.4 / 256
     case.await_fine()

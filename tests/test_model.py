@@ -31,7 +31,7 @@ def config_word(write, address, data=0):
 
 
 def tone(bins, count, amplitude=FULL_SCALE, phase=0.0, start=0):
-    # Frequency in bins from DC, where transform bin k is at k - 128
+    # Frequency in bins from DC, with transform bin k at k - 128
     step = 2 * math.pi * bins / tsa.FFT_LENGTH
     return [(round(amplitude * math.cos(step * (start + n) + phase)),
              round(amplitude * math.sin(step * (start + n) + phase)))
@@ -82,8 +82,9 @@ def test_window_table():
 
 
 def test_rounded_tables_clear_of_ties():
-    # Every table is rounded with floor(x + 0.5). A value near .5 could round
-    # either way in another tool, so the ROM contents would depend on it.
+    # Keep every table that is rounded with floor(x + 0.5) clear of ties,
+    # because a value near .5 could round either way in another tool and
+    # change the ROM contents.
     scales = [2 ** (width - 2) for width in tsa.WIDTHS] + [tsa.NCO_ONE]
     for scale in scales:
         for e in range(256):
@@ -207,8 +208,8 @@ def test_impulse_gives_flat_spectrum(width):
 
 @pytest.mark.parametrize("width", tsa.WIDTHS)
 def test_constant_input_is_not_flat(width):
-    # A constant is a windowed line at bin 128 with strong neighbours, so D is
-    # never zero and the interpolation runs normally.
+    # A constant is a windowed line at bin 128 with strong neighbours. D is
+    # not zero, and the interpolation runs normally.
     for value in [(32767, 32767), (-32768, -32768), (1000, -2000), (-12000, 300)]:
         frame = tsa.analyze([value] * 128, width)
         assert frame["d"] > 0
@@ -420,7 +421,7 @@ def test_hop_count_and_write_timing():
     assert [f["freq_tol"] for f in block.frames]  == [16] + [3] * 7
     assert [f["phase_tol"] for f in block.frames] == [512] * 3 + [0] * 5
 
-    # The phase step is never zero for this tone, so PHASE_TOL = 0 unsettles
+    # PHASE_TOL 0 unsettles, because this tone's phase step is not zero
     assert all(f["phase_step"] != 0 for f in block.frames[1:])
     settled = [tsa.decode(record)["settled"] for record in block.fine_records]
     assert settled == [0, 1, 1, 0, 0, 0, 0, 0]
@@ -433,7 +434,7 @@ def test_flush_and_core_reset():
     feed(block, samples[:200])
     assert len(block.frames) == 3
 
-    # Sample-side flush: registers and hop number kept, reference dropped
+    # Sample-side flush keeps registers and hop number, drops the reference
     block.flush(core_reset=False)
     feed(block, samples[200:327])
     assert len(block.frames) == 3
@@ -447,7 +448,7 @@ def test_flush_and_core_reset():
     feed(block, samples[328:360])
     assert block.frames[-1]["reference"] == 1
 
-    # Core reset: everything back to reset values
+    # Core reset restores every reset value
     block.flush(core_reset=True)
     assert read_reply(block, 0x05)["data"] == 0
     assert read_reply(block, 0x04)["data"] == 0
@@ -486,7 +487,7 @@ def excluded(k, k0):
 
 
 def expected_second(slots):
-    # Plain definition: the best-ranked bin more than four bins from the best
+    # Best-ranked bin more than four bins from the best
     order = ranking(slots)
     k0 = tsa.bitrev8(order[0])
     return next(tsa.bitrev8(slot) for slot in order if not excluded(tsa.bitrev8(slot), k0))
@@ -529,7 +530,7 @@ def equal_power_vector(rng):
 
 
 def crowded_levels(rng):
-    # distinct, eight tied below the main bin, all nine tied
+    # Distinct, eight tied below the main bin, all nine tied
     return [sorted(rng.sample(range(20, 60), 9), reverse=True), [41] + [40] * 8, [40] * 9]
 
 
@@ -550,14 +551,14 @@ def adversarial_spectra():
     rng = random.Random(41)
     spectra = []
 
-    # ties everywhere
+    # Ties everywhere
     spectra.append([(0, 0)] * 256)
     for _ in range(20):
         spectra.append([equal_power_vector(rng) for _ in range(256)])
     for _ in range(40):
         spectra.append([rng.choice([(0, 0), (1, 0), (0, -1), (3, 4), (5, 0)]) for _ in range(256)])
 
-    # nine strong bins in the exclusion, also across bins 255 and 0
+    # Nine strong bins in the exclusion, also across bins 255 and 0
     for k0 in WRAP_BINS + rng.sample(range(5, 251), 10):
         for levels in crowded_levels(rng):
             for tie_outside in (False, True):
@@ -597,8 +598,8 @@ def test_crowded_exclusion_takes_last_entry():
 
 @pytest.mark.parametrize("width", tsa.WIDTHS)
 def test_single_tones_second_peak(width):
-    # Every tone position in 1/8-bin steps across the band. The window's
-    # sidelobes stand about 30 dB down, so the second peak must too.
+    # Every tone position in 1/8-bin steps across the band. The second peak
+    # must stand about 30 dB down, as the window's sidelobes do.
     rng = random.Random(200 + width)
     entries = {}
     for step in range(256 * 8):
@@ -675,7 +676,7 @@ def test_second_record_fields(width):
         assert tsa.decode(record) == dict(type=4, hop=4095, freq=second["freq"], flat=second["flat"],
                                           local=second["local"], power=second["power"], reserved=0)
 
-    # widest power of the width, extreme frequencies
+    # Widest power of the width, extreme frequencies
     largest = 2 * (1 << (width - 1)) ** 2
     for freq in (-32896, 32640):
         record = tsa.second_record(0, freq, 1, 1, largest)
