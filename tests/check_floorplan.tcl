@@ -83,7 +83,7 @@ foreach inst $srams {
     }
 }
 
-# Row, orientation and end of the row for each bank.
+# Row, orientation and row end by bank
 set plan {
     window0   north R0 west
     window2   north R0 west
@@ -123,9 +123,9 @@ foreach a $srams {
 }
 verdict sram_overlap [expr {$overlaps == 0}] "[expr {$overlaps / 2}] overlapping pairs"
 
-# Each read-data bit goes straight into a flop's D pin at the pin edge: the
-# flop's nearest corner lies within 40 um of the pin (a 20 um halo, two rows
-# and half a flop's width).
+# Each read-data bit must go straight into a flop's D pin at the pin edge.
+# The flop's nearest corner lies within 40 um of the pin, which allows for
+# the 20 um halo, two rows and half a flop's width.
 set capture_limit [ord::microns_to_dbu 40.0]
 set far {}
 set bits 0
@@ -133,13 +133,14 @@ foreach inst $srams {
     foreach iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         lassign [$iterm getAvgXY] ok pin_x pin_y
-        # Antenna diodes that routing adds beside the flop are not loads.
+        # Skip the antenna diodes that routing adds beside the flop
         set loads {}
         foreach load [[$iterm getNet] getITerms] {
             if {$load eq $iterm || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
             lappend loads $load
         }
-        # Spectrum banks leave their top ten bits unread.
+        # Bits without a load or port are skipped, because the spectrum banks
+        # leave their top ten bits unread.
         if {![llength $loads] && ![llength [[$iterm getNet] getBTerms]]} continue
         incr bits
         set load [lindex $loads 0]
@@ -308,7 +309,7 @@ puts "NOTE  scan chains are stitched after placement, so their order and length 
 # Utilization
 # ----------------------------------------------------------------------------
 
-# The plan's measure takes the standard-cell area that scan replacement left,
+# Utilization counts the standard-cell area that scan replacement left,
 # before port and repair buffers.
 set handle [open $run_dir/reports/scan.rpt]
 set scan_report [read $handle]
@@ -330,8 +331,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $footprints)}]
 set signoff_figure [expr {100.0 * ($placed_area + $footprints) / $core_area}]
-# The base netlist sized the outline, so it lies within 1% under its target.
-# A later netlist in the same outline has a ceiling only (util_floor).
+
+# The base netlist sized the outline and must lie within 1% under its
+# target. A later netlist in the same outline is held to the ceiling alone
+# through util_floor.
 set target [expr {100.0 * $target_util}]
 set floor [expr {[info exists util_floor] ? 100.0 * $util_floor : $target - 1.0}]
 verdict utilization [expr {$utilization <= $target && $utilization > $floor}] \

@@ -16,8 +16,9 @@ proc verdict {name ok detail} {
     }
 }
 
-# Each special shape becomes one line of text, filed under its class: the
-# layer and shape type of a wire, or the layers that a via joins.
+# Each special shape becomes one line of text, filed under its class. A
+# wire's class is its layer and shape type, and a via's is the pair of
+# layers that it joins.
 proc supply_shapes {block net_name} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { return -code error "no net $net_name" }
@@ -112,7 +113,7 @@ if {[catch {
     # Databases
     # ------------------------------------------------------------------------
 
-    # The final database is the session's own, so that a case can edit it.
+    # Read the final database into the session, so that a case can edit it
     puts "base  $::env(GRID_BASE)"
     puts "final $::env(GRID_FINAL)"
     read_db $::env(GRID_FINAL)

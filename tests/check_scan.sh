@@ -54,8 +54,8 @@ echo "   $((SECONDS - start)) s"
 # Cell models and build
 # ----------------------------------------------------------------------------
 
-# The models of the logic cells come from the Liberty functions. The clock
-# gate, which Yosys skips, has its own model.
+# Logic cell models come from the Liberty functions. Yosys skips the clock
+# gate, which has its own model in tests/sg13g2_slgcp_1.sv.
 echo "== build"
 start=$SECONDS
 yosys -q -l "$work/cells.log" \
@@ -74,7 +74,8 @@ echo "   $((SECONDS - start)) s"
 # Shift
 # ----------------------------------------------------------------------------
 
-# Flops start from random values, so that only the shifted pattern can match.
+# Start the flops from random values, so that only the shifted pattern can
+# match.
 echo "== shift"
 start=$SECONDS
 mapfile -t lengths < <(awk 'NR > 1 { printf "+length%d=%d\n", $1, $2 }' "$work/chains.rpt")

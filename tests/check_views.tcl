@@ -11,11 +11,12 @@ set liberty $::env(CHECK_LIBERTY)
 set views   $run_dir/views
 set figures [open $::env(CHECK_FIGURES) w]
 
-# Each figure is the one that write_timing_model takes from a path: for an
-# input, the delay from the port less the capture clock's latency plus the
-# check (setup), or the latency less the delay plus the check (hold); for an
-# output, the arrival after the launching edge, at both extremes. A path
-# launched by the other clock is left out, since its edges are not at zero.
+# Each figure is the one that write_timing_model takes from a path. For an
+# input it is the delay from the port less the capture clock's latency plus
+# the check for setup, or the latency less the delay plus the check for
+# hold. For an output it is the arrival after the launching edge, at both
+# extremes. Paths launched by the other clock are left out, because their
+# edges are not at zero.
 proc port_figures {label} {
     global figures
     foreach port [get_ports *] {
@@ -91,9 +92,9 @@ if {$part eq "block"} {
     set ::clock_tree_built 1
     read_sdc $views/${name}_func_views.sdc
 
-    # The model leaves the constraints' derates aside, so it is compared with
-    # the block timed without them. The derated figures show what the chip
-    # must add to the model's arcs.
+    # Compare the model with the block timed without derates, because the
+    # model leaves the constraints' derates aside. The derated figures show
+    # what the chip must add to the model's arcs.
     port_figures derated
     unset_timing_derate
     port_figures plain

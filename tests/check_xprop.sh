@@ -35,16 +35,16 @@ done
 
 mkdir -p "$root"
 
-# The kit's flop outputs switch in the same time step as their clock. A flop
-# behind a clock gate then samples its neighbour's new value, so a run-time
-# copy of the models gives Q and Q_N 100 ps of delay.
+# Give Q and Q_N 100 ps of delay in a run-time copy of the kit's models. The
+# kit's flop outputs switch in the same time step as their clock, and a flop
+# behind a clock gate would then sample its neighbour's new value.
 models=$root/sg13g2_stdcell_q_delay.v
 sed -E 's/^([[:space:]]*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' "$cells/sg13g2_stdcell.v" > "$models"
 delayed=$(grep -c 'buf #0.1 (Q' "$models")
 ((delayed > 0)) || fail "no flop output found in $cells/sg13g2_stdcell.v"
 
 # ----------------------------------------------------------------------------
-# One design: build once, run once for each power-up reset
+# Build once, run once for each power-up reset
 # ----------------------------------------------------------------------------
 
 failed=0
@@ -89,8 +89,8 @@ if [[ -n $case_script ]]; then
 else
     run_design netlist "$netlist"
 
-    # The RTL instantiates the kit's clock gate and SRAM, so it shares their
-    # models with the netlist.
+    # The RTL shares the kit's clock gate and SRAM models with the netlist,
+    # because it instantiates both.
     mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
     ((${#rtl[@]} > 0)) || fail "$design_json lists no RTL"
     run_design rtl "${rtl[@]}"

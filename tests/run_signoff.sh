@@ -10,8 +10,9 @@ mkdir -p $LOGS
 rm -f $LOGS/*.status
 jobs=${SIGNOFF_JOBS:-6}
 
-# RELEASE=1 runs the command with its release bars (--release): nothing may
-# be open, and on IHP its DRC leaves out the extra rules above 10,000 cells.
+# RELEASE=1 adds the command's release bars (--release). Under them nothing
+# may be open, and on IHP the command's DRC leaves out the extra rules above
+# 10,000 cells.
 release=()
 [[ ${RELEASE:-0} == 1 ]] && release=(--release)
 
@@ -19,8 +20,7 @@ BASE=build/tsa
 FINAL=build/tsa_final
 FINAL_JSON=$FINAL/design.json
 
-# Each check runs with its log in build/signoff-all and leaves its exit
-# status beside it.
+# Check with its log and exit status
 run() {
     local name=$1
     shift
@@ -54,7 +54,7 @@ run views_tsa_final  make final-views
 run views_check_tsa_final make check-views-boundary
 wait
 
-# The running-maximum compare of each level, as its sign-off run timed it
+# Running-maximum compare slack of each level
 run compare_tsa       bash tests/compare_slack.sh build/signoff/tsa 'u_peak/max_power'
 run compare_tsa_final bash tests/compare_slack.sh build/signoff/tsa_final 'u_peak/rank_power'
 
@@ -78,7 +78,8 @@ for file in $LOGS/*.status; do
     esac
 done
 
-# Only SIGNOFF PASS signs a level off: an open or partial verdict exits 0.
+# Only SIGNOFF PASS signs a level off, because an open or partial verdict
+# also exits 0.
 for name in level_tsa level_tsa_final; do
     if ! grep -q '^SIGNOFF PASS' "$LOGS/$name.log"; then
         [[ " ${failed[*]} " == *" $name "* ]] || failed+=("$name")

@@ -12,7 +12,7 @@ passed=0
 failed=0
 failures=()
 
-# A step passes only on exit status 0; its log stays in build/tests.
+# Step result and log tail
 tally() {
     local name=$1 status=$2
     if ((status == 0)); then
@@ -33,9 +33,8 @@ step() {
     tally "$name" $?
 }
 
-# A chain of steps runs in the background, one after the other, and leaves
-# each step's status in its own file. A step after a failed one is not run
-# and fails.
+# Steps of a chain run one after the other in the background, each leaving
+# its status in a file. A step after a failed one is not run and fails.
 chain() {
     local name status=0
     for name in "$@"; do
@@ -53,8 +52,8 @@ chain() {
 # Steps
 # ----------------------------------------------------------------------------
 
-# The committed vectors must be what the generator writes from the model, for
-# both revisions (the final ones in the folder final). The final revision runs
+# The committed vectors must be what the generator writes from the model,
+# for both revisions (the final ones under final). The final revision runs
 # every base case on the same stimulus.
 cases_current() {
     rm -rf $LOGS/cases
@@ -72,8 +71,9 @@ cases_current() {
     done
 }
 
-# Mutants run one at a time in each level's process, and the two levels run
-# side by side (README, section Tests).
+# Mutants run one at a time within each level's process. A parallel mutant
+# run once failed to start a bench script ("Text file busy"), and its cause
+# was not found.
 step_function()       { signoff run signoff/tsa.toml --only lock,design,bench,coverage --out build/signoff/ci-function; }
 step_mutants()        { signoff run signoff/tsa.toml --only mutants -j 1 --out build/signoff/ci-mutants; }
 step_final_function() { signoff run signoff/tsa_final.toml --only lock,design,bench,coverage --out build/signoff/ci-final-function; }

@@ -20,7 +20,7 @@ proc plain {name} { return [string map {\\ {}} $name] }
 # Netlist
 # ----------------------------------------------------------------------------
 
-# Fill and decap cells have no signal pins and no model.
+# Leave out fill and decap cells, which have no signal pins and no model
 set physical {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
     set signals 0
@@ -35,8 +35,8 @@ write_verilog -remove_cells $physical $out_dir/netlist.v
 # Chain tracing
 # ----------------------------------------------------------------------------
 
-# The scan inputs and scan_out ports that a net reaches through buffers and
-# inverters, each with the number of inversions on the way, modulo 2.
+# Scan inputs and scan_out ports that a net reaches through buffers and
+# inverters, each with its inversion count modulo 2
 proc chain_loads {net inverted} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -67,8 +67,7 @@ proc chain_loads {net inverted} {
     return $found
 }
 
-# The loads reached from every output of a flop, Q_N counting as one
-# inversion.
+# Loads reached from every flop output, Q_N counting as one inversion
 proc flop_loads {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
