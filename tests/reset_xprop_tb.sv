@@ -67,7 +67,7 @@ module reset_xprop_tb;
     end
   endtask
 
-  // Outputs are read mid-cycle, away from both edges.
+  // Read the outputs mid-cycle, away from both edges
   always @(negedge clk_core) begin
     if (checking) begin
       checks++;
@@ -104,7 +104,7 @@ module reset_xprop_tb;
     repeat (count) @(posedge clk_ddc);
   endtask
 
-  // The word is held until it is taken, across any reset on the way.
+  // Hold the word until it is taken, across any reset on the way
   task automatic send(input logic user, input logic [31:0] data);
     int waited;
     @(negedge clk_ddc);
@@ -130,7 +130,8 @@ module reset_xprop_tb;
     send(1'b1, 32'h0000_0000);
   endtask
 
-  // Pins change away from the clock edges, as an asynchronous reset may.
+  // Change the reset pins away from the clock edges, as an asynchronous
+  // reset may
   task automatic reset_pulse(input bit core, input bit ddc);
     #(2.9);
     if (core) rst_core_n = 1'b0;

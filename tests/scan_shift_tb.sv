@@ -49,9 +49,9 @@ module scan_shift_tb;
   // Pattern
   // ==========================================================================
 
-  // Zeros flush the chain, then a single one marks its length, then 0011
-  // repeated shows any inversion or stuck bit. The one sits three cycles
-  // later on each chain, so that crossed chains do not line up.
+  // Zeros flush the chain, a single one marks its length, and 0011 repeated
+  // shows any inversion or stuck bit. The one is placed three cycles later on
+  // each chain, so that crossed chains do not line up.
   function automatic int one_cycle(int chain);
     return longest + MARGIN + 3 * chain;
   endfunction

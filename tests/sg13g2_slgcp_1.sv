@@ -2,8 +2,8 @@
 // sg13g2_slgcp_1.sv : clock gate model for the scan simulation
 // ============================================================================
 
-// Yosys builds no model of this cell from the Liberty file, which describes
-// it by a state table.
+// Hand-written, because Yosys builds no model from the Liberty file, which
+// describes this cell by a state table.
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic GATE,

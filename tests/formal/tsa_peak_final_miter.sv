@@ -140,7 +140,7 @@ module tsa_peak_final_miter
   // ==========================================================================
 
   // Both copies power up alike and are reset in the first cycle. The reset
-  // is needed because the list flags have none: a copy that powers up in the
+  // is needed because the list flags have none. A copy that powers up in the
   // middle of a frame with entry 0 empty shows the rank_above mutant. A
   // check of a visible mutant can start instead from any state that meets
   // the invariants, so that it can begin at the end of a frame.
