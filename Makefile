@@ -384,6 +384,12 @@ check-mutant98:
 	    echo "the miter passed a visible mutant"; exit 1; \
 	fi
 	@grep "failed assertion tsa_peak_miter.outputs_held" $(FORMAL)/peak_first.log || { tail $(FORMAL)/peak_first.log; exit 1; }
+	@echo "== product_valid mutant without the bin stream rules (must fail)"
+	@if TSA_MUTANTS=$(FORMAL)/mutants sby -f -d $(FORMAL)/peak_open tests/formal/tsa_peak_mutant.sby peak_open \
+	        > $(FORMAL)/peak_open.log 2>&1; then \
+	    echo "the product_valid mutant stayed invisible without the bin stream rules"; exit 1; \
+	fi
+	@grep "failed assertion tsa_peak_miter.outputs_held" $(FORMAL)/peak_open.log || { tail $(FORMAL)/peak_open.log; exit 1; }
 
 # The product_valid and rank_above mutants of the final tsa_peak (the two
 # that the sign-off mutant check leaves alive) must match it at every port
