@@ -57,6 +57,12 @@ back against the database. It passes all items on the route-7 views. A LEF
 with one pin moved to the wrong edge or a Liberty model without one hold arc
 fails it.
 
+Release 1.0 is the commit tagged ``v1.0``. Its views are those that
+``make views`` and ``make final-views`` write from the databases of run
+release-1, which rebuilt both revisions from a clean checkout. Those
+databases equal route-7 and route-f2, and the view check passed on both
+revisions' views in that run.
+
 2. Pins
 =======
 
@@ -240,8 +246,9 @@ pattern unaltered in the project's netlist simulation of route-7.
 6. Sign-off Scope
 =================
 
-The sign-off command passed on route-7 (signoff-4 and signoff-5), but it
-does not judge everything. The DRC and LVS runs treat each SRAM as a black
+The sign-off command passed on route-7 (signoff-4 and signoff-5), on
+route-f2 (signoff-f2) and on both again in release-1 with its release bars,
+but it does not judge everything. The DRC and LVS runs treat each SRAM as a black
 box, and the insides of the SRAMs are left to the kit. Density was not
 checked, and the fill of the chip must bring every layer over the block
 within the density rules of the kit. Antennas at the SRAM edges are not

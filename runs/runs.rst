@@ -58,6 +58,8 @@ route-f1    GDS         -0.051    -0.130     +0.023     0           0        1,1
 route-f2    GDS         +0.131    0.000      +0.024     0           0        1,116,469       setup margin 0.15 ns after the tree
 signoff-f1  sign-off    +0.131    0.000      +0.024     0           stopped  1,116,469       route-f2: rtl check fails on a constant bit
 signoff-f2  sign-off    +0.131    0.000      +0.024     0           0        1,116,486       complete run on route-f2: SIGNOFF PASS
+release-1   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       base from a clean checkout, --release: PASS
+release-1   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run, --release: PASS
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -72,8 +74,9 @@ column of a sign-off row is the kit's deck (the DRC run of signoff-1 was
 stopped unfinished to free the cores for signoff-2, and signoff-f1 was
 stopped before its DRC ended); that of a flow row is the router's own count.
 The final revision's records are ``place-f1.rst``, ``route-f1.rst``,
-``route-f2.rst``, ``signoff-f1.rst`` and ``signoff-f2.rst``, and the base's
-last run is ``signoff-5.rst``.
+``route-f2.rst``, ``signoff-f1.rst`` and ``signoff-f2.rst``. The release
+run ``release-1.rst`` rebuilt both revisions from a clean checkout with
+``make signoff`` and gave the same databases as route-7 and route-f2.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the

@@ -11,19 +11,20 @@ revisions, the base `tsa` and the final `tsa_final`. The final revision also
 reports the strongest bin more than four bins from the main peak (type 4
 record). Both revisions have the same outline, pins and power grid.
 
-| Base revision (route-7)                                | Final revision (route-f2)                                     |
-|--------------------------------------------------------|---------------------------------------------------------------|
-| ![Routed layout of the base revision](runs/layout.png) | ![Routed layout of the final revision](runs/layout_final.png) |
+![Routed layout of the final revision](runs/layout_final.png)
 
-**Status.** Both revisions are routed in the same frozen outline, have a
-GDS and are signed off. For the base revision `tsa` (route-7), the complete
-run signoff-5 with the current limits ended with `SIGNOFF PASS tsa: 30
-passed`. For the final revision `tsa_final` (route-f2), the complete run
-signoff-f2 covered every group, both modes, all corners, DRC and LVS. It
-ended with `SIGNOFF PASS tsa_final: 30 passed`, at 54.33% in the base
-outline, and the boundary comparison passed. The project's checks beside the
-sign-off command pass on the final netlists and databases of both revisions.
-Neither revision is released yet (see "What is open").
+The picture shows the routed final revision (route-f2). The base revision
+has the same outline, SRAM placements, pins and grid (`runs/layout.png`).
+
+**Status.** Release 1.0 contains both revisions, each signed off. One run
+of `make -j 2 signoff RELEASE=1` from a fresh clone of commit a8874a6, with
+an empty `build/`, rebuilt both levels from the RTL to the GDS (run
+release-1, 112 minutes). The sign-off command with its release bars gave
+`SIGNOFF PASS tsa: 30 passed` and `SIGNOFF PASS tsa_final: 31 passed`, and
+all 13 checks of the project passed. The run ended with `make signoff: ALL
+PASSED`. Its databases are the same as those of route-7 and route-f2 (equal
+DEF and netlist), which the complete runs signoff-5 and signoff-f2 judged
+before with the extra DRC rules as well.
 
 **RTL freeze.** The base RTL is frozen at commit 2eecdab. After synthesis
 and scan replacement its netlist has 925,351.3 um² of standard cells. That
@@ -36,33 +37,33 @@ ceiling of 56%.
 ## Targets and results
 
 The targets and results of both revisions are listed below. Each figure
-names the run it comes from, and the runs are recorded in `runs/`. The base
-figures come from signoff-5 on route-7 (flow at commit 2bfb1d5, RTL frozen
-at 2eecdab). The final figures come from signoff-f2 on route-f2 (flow,
-configuration and `eco/tsa_final.patch` at commit 1f977f2). Timing is with
-extracted parasitics and 5% OCV, at the slow (max RC) and fast (min RC)
-corners of the sign-off command.
+names the run it comes from, and the runs are recorded in `runs/`. Unless
+another run is named, the figures come from release-1 at commit a8874a6
+(base RTL frozen at 2eecdab, final patch unchanged since 1f977f2). That run
+gave the same figures as signoff-5 (route-7) and signoff-f2 (route-f2).
+Timing is with extracted parasitics and 5% OCV, at the slow (max RC) and
+fast (min RC) corners of the sign-off command.
 
-| Target                                | Specification                     | Base `tsa`                                           | Final `tsa_final`                                      |
-|---------------------------------------|-----------------------------------|------------------------------------------------------|--------------------------------------------------------|
-| Setup, every corner, both modes       | 0 ns or more                      | +0.190 ns (func, slow), signoff-5                    | +0.131 ns (func, slow), signoff-f2                     |
-| Hold, every corner, both modes        | 0 ns or more                      | +0.061 ns (func, fast), signoff-5                    | +0.024 ns (func, fast), signoff-f2                     |
-| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns                 | as specified, signoff-5                              | as specified, signoff-f2                               |
-| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns                    | met, signoff-5                                       | met, signoff-f2                                        |
-| Running-maximum compare slack         | met at sign-off                   | +2.616 ns routed, signoff-5 (+2.784 placed, place-6) | +1.064 ns routed, signoff-f2 (+1.316 placed, place-f1) |
-| Spectrum interval (throughput)        | at most 256 cycles                | 256 cycles, signoff-5 bench                          | 256 cycles, signoff-f2 bench                           |
-| Last bin to NCO running               | at most 21 cycles                 | 20 cycles, RTL assertion                             | 20 cycles, RTL assertion                               |
-| Utilization (plan's measure)          | 52% at freeze, final at most 56%  | 51.98%, place-6                                      | 54.33%, place-f1 and route-f2                          |
-| Outline                               | exactly 3:2, fixed at freeze      | 1803.06 x 1202.04 um, signoff-5 goal                 | the base's, signoff-f2 goal and `[frozen]`             |
-| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, signoff-5                        | 47,427 logic cells, signoff-f2                         |
-| Static IR drop                        | 3% per rail                       | 0.29% (3.5 mV), signoff-5                            | 0.34% (4.1 mV), signoff-f2                             |
-| Power, workload                       | ·                                 | 145.6 mW, signoff-5                                  | 148.9 mW, signoff-f2                                   |
-| Slew, capacitance, fanout             | Liberty limits                    | no pin over its limit, signoff-5                     | no pin over its limit, signoff-f2                      |
-| DRC, LVS                              | clean                             | 0 markers, LVS clean, signoff-5                      | 0 markers, LVS clean, signoff-f2                       |
-| Coverage, lines and branches          | 90%                               | 99.6%, 99.3%, signoff-5                              | 99.6%, 99.4%, signoff-f2                               |
-| Mutants, all and control              | 85%, 70%                          | 100%, 95%, signoff-5                                 | 96.7%, 90%, signoff-f2                                 |
-| Scan shift, every chain               | pattern through each chain        | 9 chains, 9,341 flops, route-7                       | 9 chains, 9,655 flops, route-f2                        |
-| No unknown control output after reset | none                              | none, netlist and RTL, route-7                       | none, netlist and RTL, route-f2                        |
+| Target                                | Specification                     | Base `tsa`                                               | Final `tsa_final`                                         |
+|---------------------------------------|-----------------------------------|----------------------------------------------------------|-----------------------------------------------------------|
+| Setup, every corner, both modes       | 0 ns or more                      | +0.190 ns (func, slow), release-1                        | +0.131 ns (func, slow), release-1                         |
+| Hold, every corner, both modes        | 0 ns or more                      | +0.061 ns (func, fast), release-1                        | +0.024 ns (func, fast), release-1                         |
+| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns                 | as specified, release-1                                  | as specified, release-1                                   |
+| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns                    | met, release-1                                           | met, release-1                                            |
+| Running-maximum compare slack         | met at sign-off                   | +2.616 ns routed, release-1 (+2.784 placed, place-6)     | +1.064 ns routed, release-1 (+1.316 placed, place-f1)     |
+| Spectrum interval (throughput)        | at most 256 cycles                | 256 cycles, release-1 bench                              | 256 cycles, release-1 bench                               |
+| Last bin to NCO running               | at most 21 cycles                 | 20 cycles, RTL assertion                                 | 20 cycles, RTL assertion                                  |
+| Utilization (plan's measure)          | 52% at freeze, final at most 56%  | 51.98%, place-6 and release-1                            | 54.33%, place-f1 and release-1                            |
+| Outline                               | exactly 3:2, fixed at freeze      | 1803.06 x 1202.04 um, release-1 goal                     | the base's, release-1 goal and `[frozen]`                 |
+| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, release-1                            | 47,427 logic cells, release-1                             |
+| Static IR drop                        | 3% per rail                       | 0.29% (3.5 mV), release-1                                | 0.34% (4.1 mV), release-1                                 |
+| Power, workload                       | ·                                 | 145.6 mW, release-1                                      | 148.9 mW, release-1                                       |
+| Slew, capacitance, fanout             | Liberty limits                    | no pin over its limit, release-1                         | no pin over its limit, release-1                          |
+| DRC, LVS                              | clean                             | 0 markers, LVS clean, release-1 (extra rules: signoff-5) | 0 markers, LVS clean, release-1 (extra rules: signoff-f2) |
+| Coverage, lines and branches          | 90%                               | 99.6%, 99.3%, release-1                                  | 99.6%, 99.4%, release-1                                   |
+| Mutants, all and control              | 85%, 70%                          | 100%, 95%, release-1                                     | 96.7%, 90%, release-1                                     |
+| Scan shift, every chain               | pattern through each chain        | 9 chains, 9,341 flops, release-1                         | 9 chains, 9,655 flops, release-1                          |
+| No unknown control output after reset | none                              | none, netlist and RTL, release-1                         | none, netlist and RTL, release-1                          |
 
 The planned size of 31,000 cells (33,500 for the final revision) was an
 estimate. The specification corrects it to about 45,000 logic cells (47,400
@@ -88,13 +89,31 @@ extraction of the routed database (`eco/flow/repair.tcl`).
 The boundary comparison is the `[frozen]` check of the sign-off command in
 `signoff/tsa_final.toml`. It starts at the final database of the base and
 keeps the pins, their order along each edge, the outline and the TopMetal1
-layer (the stripes of the grid and the supply pins). It passed in signoff-f2
-(4 of 4). Some supply wiring cannot be told from signal wiring by
-`[frozen]` (the Metal5 straps over the SRAM rows, the via stacks and the
-Metal1 rails). That wiring is compared by `make check-grid`, which found
-every supply shape and pin of route-f2 as in route-7 (21 items). The check
-fails on a moved SRAM strap. The LEF pins and size of the final revision
-equal those of the base (`make check-views-boundary`).
+layer (the stripes of the grid and the supply pins). It passed 4 of 4 items
+in signoff-f2 and again in release-1. Some supply wiring cannot be told from
+signal wiring by `[frozen]` (the Metal5 straps over the SRAM rows, the via
+stacks and the Metal1 rails). That wiring is compared by `make check-grid`,
+which found every supply shape and pin of route-f2 as in route-7 (21 items,
+again in release-1). The check fails on a moved SRAM strap. The LEF pins and
+size of the final revision equal those of the base
+(`make check-views-boundary`).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It delivers both revisions, whose
+hand-off views are written by `make views` and `make final-views` from the
+final database of each (GDS, LEF, Liberty and SPEF at the slow, typical and
+fast corners, the gate netlist, and the SDC of both modes). The views are
+build results and are not committed. `doc/integration.rst` describes them
+for the chip, with the pins, supplies, clocks, resets, port budgets, scan
+chains and the difference between the two revisions.
+
+The release was signed off by run release-1, made at commit a8874a6 from a
+clean checkout (`runs/release-1.rst`). The commits between a8874a6 and
+`v1.0` change comments in the scripts, add the must-fail case `peak_open`
+to `make check-mutant98` and update the records. In `rtl/`, `tb/`, `eco/`,
+`flow/`, `constraints/`, `signoff/` and `design.json` they change comment
+lines only, and release-1 was not repeated on `v1.0`.
 
 ## What is open
 
@@ -118,8 +137,16 @@ a miss. The points below are open or rest on less than a check.
   pins on the routed database, because buffering there stopped on the
   router's data (RSZ-0074) or crashed. The setup margin of 0.15 ns at the
   tree stage covers the remaining estimate error (runs/route-f1.rst).
-- `make signoff` has not yet been run from a clean checkout, and release 1.0
-  is not made.
+- A release run leaves the kit's extra DRC rules out above 10,000 cells, so
+  release-1 ran the main deck only. The extra rules ran on the same
+  databases in signoff-5 and signoff-f2 and found no marker.
+- The comment pass over the scripts found points in the code that were
+  left as they are, so that the scripts stay those of release-1. The
+  stitch stage reads the functional constraints without the check for
+  names that match nothing, which the other stages make. The capacitance
+  scales of the sign-off corners are set in three scripts, and the cut
+  resistances are read from the technology LEF in two. The setting
+  `picture_width` is not used.
 
 ## Checks beside the sign-off command
 
@@ -189,12 +216,13 @@ patch, then runs side by side as separate processes: each level's lock,
 design, bench and coverage, each level's mutants (one at a time within a
 process), both flows through placement with their checks and `signoff run
 --early`, the four-state check and the formal checks. On a clean clone
-(commit 56ddee5, empty HOME), `.ci/run` gave "11 passed, 0 failed" in
-13 min 59 s (18 min 21 s at commit 1f977f2 with a sign-off run beside it). An earlier clean-clone run once
-failed the mutant check when the parallel runner of the command could not
-start a bench script ("Text file busy"). Its output was not kept, so the
-cause is not known. Since then two parallel mutant runs have passed
-(runs/signoff-5.rst), and CI keeps one mutant at a time within the process
-of each level.
+(commit e98548f, empty HOME), `.ci/run` gave "11 passed, 0 failed" in 18 min
+31 s. An earlier clean-clone run once failed the mutant check when the
+parallel runner of the command could not start a bench script ("Text file
+busy"). Its output was not kept, so the cause is not known. Since then two
+parallel mutant runs have passed (runs/signoff-5.rst), and CI keeps one
+mutant at a time within the process of each level.
 
-Build results go to `build/`, which is not part of the repository.
+Build results go to `build/`, which is not part of the repository. From a
+clean checkout, `make -j 2 signoff RELEASE=1` took 112 minutes on 15 cores
+(release-1).
