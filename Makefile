@@ -431,6 +431,32 @@ check-final-mutants: eco
 	@grep "failed assertion tsa_peak_final_miter.outputs_held" $(FORMAL)/final_rank_tie.log \
 	    || { tail $(FORMAL)/final_rank_tie.log; exit 1; }
 
+# Final survivor 28 can change an output only when the formatter holds a
+# fine record in a cycle with a second-peak record. Every run of the final
+# bench, built with the sign-off command's Verilator flags, carries a monitor
+# bound into the formatter that counts such cycles and must count none. A
+# formatter whose held fine record also waits for a free FIFO head must
+# fail, because under backpressure the record is still held when the next
+# hop's records arrive.
+FINE_SECOND      := build/checks/fine_second
+FINE_SECOND_CASE := $(FINE_SECOND)/case/tsa_formatter.sv
+FINAL_FORMATTER  := $(FINAL_SRC)/rtl/tsa_formatter.sv
+
+.PHONY: check-fine-second
+check-fine-second: eco
+	python3 tests/check_fine_second.py --design $(FINAL_JSON)
+	@mkdir -p $(dir $(FINE_SECOND_CASE))
+	sed -f tests/cases/fine_second_head_wait.sed $(FINAL_FORMATTER) > $(FINE_SECOND_CASE)
+	@test $$(diff $(FINAL_FORMATTER) $(FINE_SECOND_CASE) | grep -c '^[<>]') -eq 2 \
+	    || { echo "tests/cases/fine_second_head_wait.sed did not change exactly one line"; exit 1; }
+	@echo "== fine record waiting for a free FIFO head (must fail)"
+	@if python3 tests/check_fine_second.py --design $(FINAL_JSON) --label head_wait --swap $(FINE_SECOND_CASE) \
+	        > $(FINE_SECOND)/head_wait.log 2>&1; then \
+	    echo "tests/check_fine_second.py passed a fine record held with a second-peak record"; exit 1; \
+	fi
+	@grep "MONITOR fine_second meet: fine record held with a second-peak record" $(FINE_SECOND)/head_wait.log \
+	    || { tail $(FINE_SECOND)/head_wait.log; exit 1; }
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

@@ -81,7 +81,7 @@ step_final_mutants()  { signoff run signoff/tsa_final.toml --only mutants -j 1 -
 step_flow()           { make ci-flow; }
 step_xprop()          { make check-xprop; }
 step_final_flow()     { make final-ci-flow; }
-step_formal()         { make check-mutant98 && make check-final-mutants; }
+step_formal()         { make check-mutant98 && make check-final-mutants && make check-fine-second; }
 
 # ----------------------------------------------------------------------------
 # Model, vectors and the patch

@@ -165,6 +165,7 @@ judge, as listed below.
 | Supply wiring against the base          | `check-grid`                            | a moved SRAM strap                               |
 | Hand-off views read back                | `check-views`, `check-views-boundary`   | a pin on the wrong edge, a missing hold arc      |
 | Surviving mutants proved invisible      | `check-mutant98`, `check-final-mutants` | a visible mutant in the miter                    |
+| Held fine record meets no second peak   | `check-fine-second`                     | a fine record waiting for a free FIFO head       |
 
 At the SRAM edges the command's antenna check reads the SRAM abstract, which
 carries no antenna gate area, so nets into the SRAM inputs are not judged
