@@ -124,8 +124,11 @@ a miss. The points below are open or rest on less than a check.
   invisible at the outputs of the peak search (`make check-mutant98`,
   `make check-final-mutants`), 106 only from a reset. Final survivor 28
   (the fine record of the formatter held back in a cycle with a second-peak
-  record) is argued unreachable from the record timing. No test or proof
-  covers it.
+  record) can change an output only if a held fine record meets a
+  second-peak record. A monitor bound into the formatter counts such cycles
+  in all 12 runs of the final bench (`make check-fine-second`). At commit
+  2825326 it found none among 1,300 second-peak and 1,256 fine records,
+  the nearest 114 cycles apart. This rests on the bench's stimulus, and no proof covers it.
 - The RTL comparison of the command rests 148 of 29,154 compare points
   (base) and 287 of 30,080 (final) on random cycles. The final configuration
   also lists `u_peak.rank_valid[0]`, which synthesis keeps as the constant
