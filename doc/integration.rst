@@ -59,9 +59,10 @@ fails it.
 
 Release 1.0 is the commit tagged ``v1.0``. Its views are those that
 ``make views`` and ``make final-views`` write from the databases of run
-release-1, which rebuilt both revisions from a clean checkout. Those
-databases equal route-7 and route-f2, and the view check passed on both
-revisions' views in that run.
+release-2, which rebuilt both revisions from a clean checkout of the
+release scripts. Those databases equal route-7 and route-f2 (and those of
+release-1), and the view check passed on both revisions' views in that
+run.
 
 2. Pins
 =======
@@ -247,8 +248,8 @@ pattern unaltered in the project's netlist simulation of route-7.
 =================
 
 The sign-off command passed on route-7 (signoff-4 and signoff-5), on
-route-f2 (signoff-f2) and on both again in release-1 with its release bars,
-but it does not judge everything. The DRC and LVS runs treat each SRAM as a black
+route-f2 (signoff-f2) and on both again in release-1 and release-2 with
+its release bars, but it does not judge everything. The DRC and LVS runs treat each SRAM as a black
 box, and the insides of the SRAMs are left to the kit. Density was not
 checked, and the fill of the chip must bring every layer over the block
 within the density rules of the kit. Antennas at the SRAM edges are not

@@ -60,6 +60,8 @@ signoff-f1  sign-off    +0.131    0.000      +0.024     0           stopped  1,1
 signoff-f2  sign-off    +0.131    0.000      +0.024     0           0        1,116,486       complete run on route-f2: SIGNOFF PASS
 release-1   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       base from a clean checkout, --release: PASS
 release-1   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run, --release: PASS
+release-2   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       release-1 again at 4c95d58: PASS, same DEF
+release-2   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run, --release: PASS
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -77,6 +79,8 @@ The final revision's records are ``place-f1.rst``, ``route-f1.rst``,
 ``route-f2.rst``, ``signoff-f1.rst`` and ``signoff-f2.rst``. The release
 run ``release-1.rst`` rebuilt both revisions from a clean checkout with
 ``make signoff`` and gave the same databases as route-7 and route-f2.
+Run ``release-2.rst`` repeated it on the scripts of the release and gave
+the same databases and figures again.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the

@@ -17,14 +17,15 @@ The picture shows the routed final revision (route-f2). The base revision
 has the same outline, SRAM placements, pins and grid (`runs/layout.png`).
 
 **Status.** Release 1.0 contains both revisions, each signed off. One run
-of `make -j 2 signoff RELEASE=1` from a fresh clone of commit a8874a6, with
+of `make -j 2 signoff RELEASE=1` from a fresh clone of commit 4c95d58, with
 an empty `build/`, rebuilt both levels from the RTL to the GDS (run
-release-1, 112 minutes). The sign-off command with its release bars gave
+release-2, 82 minutes). The sign-off command with its release bars gave
 `SIGNOFF PASS tsa: 30 passed` and `SIGNOFF PASS tsa_final: 31 passed`, and
 all 13 checks of the project passed. The run ended with `make signoff: ALL
-PASSED`. Its databases are the same as those of route-7 and route-f2 (equal
-DEF and netlist), which the complete runs signoff-5 and signoff-f2 judged
-before with the extra DRC rules as well.
+PASSED`. Its databases are the same as those of release-1 (commit a8874a6)
+and of route-7 and route-f2 (equal DEF and netlist), which the complete
+runs signoff-5 and signoff-f2 judged before with the extra DRC rules as
+well.
 
 **RTL freeze.** The base RTL is frozen at commit 2eecdab. After synthesis
 and scan replacement its netlist has 925,351.3 um² of standard cells. That
@@ -38,32 +39,32 @@ ceiling of 56%.
 
 The targets and results of both revisions are listed below. Each figure
 names the run it comes from, and the runs are recorded in `runs/`. Unless
-another run is named, the figures come from release-1 at commit a8874a6
+another run is named, the figures come from release-2 at commit 4c95d58
 (base RTL frozen at 2eecdab, final patch unchanged since 1f977f2). That run
-gave the same figures as signoff-5 (route-7) and signoff-f2 (route-f2).
-Timing is with extracted parasitics and 5% OCV, at the slow (max RC) and
-fast (min RC) corners of the sign-off command.
+gave the same figures as release-1, signoff-5 (route-7) and signoff-f2
+(route-f2). Timing is with extracted parasitics and 5% OCV, at the slow
+(max RC) and fast (min RC) corners of the sign-off command.
 
 | Target                                | Specification                     | Base `tsa`                                               | Final `tsa_final`                                         |
 |---------------------------------------|-----------------------------------|----------------------------------------------------------|-----------------------------------------------------------|
-| Setup, every corner, both modes       | 0 ns or more                      | +0.190 ns (func, slow), release-1                        | +0.131 ns (func, slow), release-1                         |
-| Hold, every corner, both modes        | 0 ns or more                      | +0.061 ns (func, fast), release-1                        | +0.024 ns (func, fast), release-1                         |
-| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns                 | as specified, release-1                                  | as specified, release-1                                   |
-| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns                    | met, release-1                                           | met, release-1                                            |
-| Running-maximum compare slack         | met at sign-off                   | +2.616 ns routed, release-1 (+2.784 placed, place-6)     | +1.064 ns routed, release-1 (+1.316 placed, place-f1)     |
-| Spectrum interval (throughput)        | at most 256 cycles                | 256 cycles, release-1 bench                              | 256 cycles, release-1 bench                               |
+| Setup, every corner, both modes       | 0 ns or more                      | +0.190 ns (func, slow), release-2                        | +0.131 ns (func, slow), release-2                         |
+| Hold, every corner, both modes        | 0 ns or more                      | +0.061 ns (func, fast), release-2                        | +0.024 ns (func, fast), release-2                         |
+| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns                 | as specified, release-2                                  | as specified, release-2                                   |
+| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns                    | met, release-2                                           | met, release-2                                            |
+| Running-maximum compare slack         | met at sign-off                   | +2.616 ns routed, release-2 (+2.784 placed, place-6)     | +1.064 ns routed, release-2 (+1.316 placed, place-f1)     |
+| Spectrum interval (throughput)        | at most 256 cycles                | 256 cycles, release-2 bench                              | 256 cycles, release-2 bench                               |
 | Last bin to NCO running               | at most 21 cycles                 | 20 cycles, RTL assertion                                 | 20 cycles, RTL assertion                                  |
-| Utilization (plan's measure)          | 52% at freeze, final at most 56%  | 51.98%, place-6 and release-1                            | 54.33%, place-f1 and release-1                            |
-| Outline                               | exactly 3:2, fixed at freeze      | 1803.06 x 1202.04 um, release-1 goal                     | the base's, release-1 goal and `[frozen]`                 |
-| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, release-1                            | 47,427 logic cells, release-1                             |
-| Static IR drop                        | 3% per rail                       | 0.29% (3.5 mV), release-1                                | 0.34% (4.1 mV), release-1                                 |
-| Power, workload                       | ·                                 | 145.6 mW, release-1                                      | 148.9 mW, release-1                                       |
-| Slew, capacitance, fanout             | Liberty limits                    | no pin over its limit, release-1                         | no pin over its limit, release-1                          |
-| DRC, LVS                              | clean                             | 0 markers, LVS clean, release-1 (extra rules: signoff-5) | 0 markers, LVS clean, release-1 (extra rules: signoff-f2) |
-| Coverage, lines and branches          | 90%                               | 99.6%, 99.3%, release-1                                  | 99.6%, 99.4%, release-1                                   |
-| Mutants, all and control              | 85%, 70%                          | 100%, 95%, release-1                                     | 96.7%, 90%, release-1                                     |
-| Scan shift, every chain               | pattern through each chain        | 9 chains, 9,341 flops, release-1                         | 9 chains, 9,655 flops, release-1                          |
-| No unknown control output after reset | none                              | none, netlist and RTL, release-1                         | none, netlist and RTL, release-1                          |
+| Utilization (plan's measure)          | 52% at freeze, final at most 56%  | 51.98%, place-6 and release-2                            | 54.33%, place-f1 and release-2                            |
+| Outline                               | exactly 3:2, fixed at freeze      | 1803.06 x 1202.04 um, release-2 goal                     | the base's, release-2 goal and `[frozen]`                 |
+| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, release-2                            | 47,427 logic cells, release-2                             |
+| Static IR drop                        | 3% per rail                       | 0.29% (3.5 mV), release-2                                | 0.34% (4.1 mV), release-2                                 |
+| Power, workload                       | ·                                 | 145.6 mW, release-2                                      | 148.9 mW, release-2                                       |
+| Slew, capacitance, fanout             | Liberty limits                    | no pin over its limit, release-2                         | no pin over its limit, release-2                          |
+| DRC, LVS                              | clean                             | 0 markers, LVS clean, release-2 (extra rules: signoff-5) | 0 markers, LVS clean, release-2 (extra rules: signoff-f2) |
+| Coverage, lines and branches          | 90%                               | 99.6%, 99.3%, release-2                                  | 99.6%, 99.4%, release-2                                   |
+| Mutants, all and control              | 85%, 70%                          | 100%, 95%, release-2                                     | 96.7%, 90%, release-2                                     |
+| Scan shift, every chain               | pattern through each chain        | 9 chains, 9,341 flops, release-2                         | 9 chains, 9,655 flops, release-2                          |
+| No unknown control output after reset | none                              | none, netlist and RTL, release-2                         | none, netlist and RTL, release-2                          |
 
 The planned size of 31,000 cells (33,500 for the final revision) was an
 estimate. The specification corrects it to about 45,000 logic cells (47,400
@@ -90,12 +91,13 @@ The boundary comparison is the `[frozen]` check of the sign-off command in
 `signoff/tsa_final.toml`. It starts at the final database of the base and
 keeps the pins, their order along each edge, the outline and the TopMetal1
 layer (the stripes of the grid and the supply pins). It passed 4 of 4 items
-in signoff-f2 and again in release-1. Some supply wiring cannot be told from
-signal wiring by `[frozen]` (the Metal5 straps over the SRAM rows, the via
-stacks and the Metal1 rails). That wiring is compared by `make check-grid`,
-which found every supply shape and pin of route-f2 as in route-7 (21 items,
-again in release-1). The check fails on a moved SRAM strap. The LEF pins and
-size of the final revision equal those of the base
+in signoff-f2 and again in release-1 and release-2. Some supply wiring
+cannot be told from signal wiring by `[frozen]` (the Metal5 straps over the
+SRAM rows, the via stacks and the Metal1 rails). That wiring is compared by
+`make check-grid`, which found every supply shape and pin of route-f2 as in
+route-7 (21 items, again in release-1 and release-2). The check fails on a
+moved SRAM strap. The LEF pins and size of the final revision equal those
+of the base
 (`make check-views-boundary`).
 
 ## Release 1.0
@@ -108,12 +110,16 @@ build results and are not committed. `doc/integration.rst` describes them
 for the chip, with the pins, supplies, clocks, resets, port budgets, scan
 chains and the difference between the two revisions.
 
-The release was signed off by run release-1, made at commit a8874a6 from a
-clean checkout (`runs/release-1.rst`). The commits between a8874a6 and
-`v1.0` change comments in the scripts, add the must-fail case `peak_open`
-to `make check-mutant98` and update the records. In `rtl/`, `tb/`, `eco/`,
-`flow/`, `constraints/`, `signoff/` and `design.json` they change comment
-lines only, and release-1 was not repeated on `v1.0`.
+The release was signed off by run release-2, made at commit 4c95d58 from a
+clean checkout (`runs/release-2.rst`). The commits between 4c95d58 and
+`v1.0` add the target `check-fine-second` to the test suite, which `make
+signoff` does not run, and update the README and the records. Release-2
+repeated run release-1, which was made at commit a8874a6 before the comment
+pass over the scripts (`runs/release-1.rst`), and gave the same databases
+and figures. The commits between a8874a6 and 4c95d58 change comments in
+the scripts, add the must-fail case `peak_open` to `make check-mutant98`
+and update the records. In `rtl/`, `tb/`, `eco/`, `flow/`, `constraints/`,
+`signoff/` and `design.json` they change comment lines only.
 
 ## What is open
 
@@ -141,10 +147,10 @@ a miss. The points below are open or rest on less than a check.
   router's data (RSZ-0074) or crashed. The setup margin of 0.15 ns at the
   tree stage covers the remaining estimate error (runs/route-f1.rst).
 - A release run leaves the kit's extra DRC rules out above 10,000 cells, so
-  release-1 ran the main deck only. The extra rules ran on the same
-  databases in signoff-5 and signoff-f2 and found no marker.
+  release-1 and release-2 ran the main deck only. The extra rules ran on
+  the same databases in signoff-5 and signoff-f2 and found no marker.
 - The comment pass over the scripts found points in the code that were
-  left as they are, so that the scripts stay those of release-1. The
+  left as they are, so that the code stays that of both release runs. The
   stitch stage reads the functional constraints without the check for
   names that match nothing, which the other stages make. The capacitance
   scales of the sign-off corners are set in three scripts, and the cut
@@ -220,13 +226,13 @@ patch, then runs side by side as separate processes: each level's lock,
 design, bench and coverage, each level's mutants (one at a time within a
 process), both flows through placement with their checks and `signoff run
 --early`, the four-state check and the formal checks. On a clean clone
-(commit e98548f, empty HOME), `.ci/run` gave "11 passed, 0 failed" in 18 min
-31 s. An earlier clean-clone run once failed the mutant check when the
+(commit 90d90a8, empty HOME), `.ci/run` gave "11 passed, 0 failed" in 18
+min 54 s. An earlier clean-clone run once failed the mutant check when the
 parallel runner of the command could not start a bench script ("Text file
 busy"). Its output was not kept, so the cause is not known. Since then two
 parallel mutant runs have passed (runs/signoff-5.rst), and CI keeps one
 mutant at a time within the process of each level.
 
 Build results go to `build/`, which is not part of the repository. From a
-clean checkout, `make -j 2 signoff RELEASE=1` took 112 minutes on 15 cores
-(release-1).
+clean checkout, `make -j 2 signoff RELEASE=1` took 82 minutes on 15 cores
+(release-2) and 112 minutes in release-1.
