@@ -52,8 +52,8 @@ DEF of the final database              d9c169ec...a359c6       aa0feddc...9027a0
 Netlist of the final database          d3845f7d...01cb         ae5016a1...b261
 =====================================  ======================  ======================
 
-Every figure of ``report.json`` equals that of release-1 at each level, so
-the table in section 4 of ``release-1.rst`` holds for this run as well.
+Every figure in the table of section 4 of ``release-1.rst`` is the same in
+the ``report.json`` of this run at each level, to the digits printed there.
 The main figures are repeated below.
 
 ==========================================  ==================  ==================
