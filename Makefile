@@ -229,7 +229,7 @@ FINAL      := build/tsa_final
 FINAL_SRC  := $(FINAL)/src
 FINAL_JSON := $(FINAL)/design.json
 FINAL_LOGS := $(FINAL)/logs
-OVERLAY    := eco/flow/stage.tcl eco/flow/settings.tcl eco/flow/rc.tcl
+OVERLAY    := eco/flow/stage.tcl eco/flow/settings.tcl eco/flow/rc.tcl flow/extraction.tcl
 FINAL_RUN  := env RUN_DIR=$(FINAL) DESIGN_JSON=$(FINAL_JSON)
 
 .PHONY: eco final-synth final-place final-stitch final-cts final-route final-finish final-repair final-gds
@@ -284,7 +284,7 @@ INPUTS_final_cts       := $(FINAL)/5_1_stitch.odb $(BACKEND) flow/cts.tcl constr
 INPUTS_final_hold      := $(FINAL)/5_2_cts.odb $(BACKEND) flow/hold.tcl constraints/tsa_shift.sdc $(OVERLAY)
 INPUTS_final_route     := $(FINAL)/5_3_hold.odb $(BACKEND) flow/route.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
 INPUTS_final_finish    := $(FINAL)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
-INPUTS_final_repair    := $(FINAL)/6_final.odb $(BACKEND) eco/flow/repair.tcl eco/flow/extract.tcl eco/flow/signoff_rc.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
+INPUTS_final_repair    := $(FINAL)/6_final.odb $(BACKEND) eco/flow/repair.tcl eco/flow/extract.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(OVERLAY)
 INPUTS_final_gds       := $(FINAL)/6_1_eco.odb flow/gds.py
 
 $(FINAL)/1_synth.v: $(FINAL)/synth.digest
@@ -328,6 +328,21 @@ $(FINAL)/6_1_eco.odb: $(FINAL)/repair.digest
 
 $(FINAL)/6_1_eco.gds: $(FINAL)/gds.digest
 	$(call final_stage,6_gds,klayout -zz -r flow/gds.py -rd manifest=$(FINAL)/6_1_eco.stream.json)
+
+# SHA-256 of each stage's netlist and DEF, written beside the stages and
+# compared with a recorded run. A difference is reported, not failed. The
+# stages are not rebuilt here.
+STAGES          := 1_synth 2_scan 3_floorplan 4_grid 5_place 5_1_stitch 5_2_cts 5_3_hold 5_4_grt 5_4_route 6_final
+STAGES_RECORD   ?= runs/stages/release-2
+
+.PHONY: stage-hashes final-stage-hashes
+stage-hashes:
+	bash flow/stage_hashes.sh $(BUILD) $(STAGES)
+	python3 tests/compare_stages.py $(STAGES_RECORD)_tsa.sha256 $(BUILD)/stages.sha256
+
+final-stage-hashes:
+	bash flow/stage_hashes.sh $(FINAL) $(STAGES) 6_1_eco
+	python3 tests/compare_stages.py $(STAGES_RECORD)_tsa_final.sha256 $(FINAL)/stages.sha256
 
 .PHONY: final-picture
 final-picture: $(FINAL)/6_1_eco.gds

@@ -82,9 +82,3 @@ set route_iterations   64
 # Decap cells are left out, because they carry Metal1 beyond the rails and
 # the fill goes in after routing.
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# ----------------------------------------------------------------------------
-# Picture
-# ----------------------------------------------------------------------------
-
-set picture_width      1000

@@ -10,7 +10,15 @@ set_thread_count $threads
 read_liberty $cell_slow_lib
 read_liberty $sram_slow_lib
 read_db $run_dir/5_place.odb
+
+# A constraint that names nothing stops the run, as in placement.
+utl::teeStringBegin
 read_sdc constraints/tsa_func.sdc
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
+    error "constraints/tsa_func.sdc: $line"
+}
+
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
     -clock $min_signal_layer-$max_signal_layer

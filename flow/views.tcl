@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/config_backend.tcl
+source flow/extraction.tcl
 set run_dir $::env(RUN_DIR)
 set name    $::env(VIEWS_NAME)
 set corner  $::env(CORNER)
@@ -29,47 +30,12 @@ read_db $run_dir/$stem.odb
 
 # One extraction with the nominal rules serves every corner, as at sign-off.
 # The slow and fast files differ from it only in their capacitance unit.
-set signoff_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set capacitance_scale {slow 1.12 fast 0.88}
-
 if {$corner eq "typ"} {
-    # Each cut layer takes the resistance that the technology LEF states,
-    # whatever the database holds, as at sign-off.
-    set handle [open $tech_lef]
-    set layer ""
-    set cut 0
-    set cuts 0
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set cut 0; continue }
-        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
-        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            puts "cut layer $layer $ohms ohm"
-            set cut 0
-            incr cuts
-        }
-    }
-    close $handle
-    if {$cuts == 0} { error "$tech_lef: no cut layer resistance found" }
-
-    # Extraction and scaled copies
+    set_cut_resistances $tech_lef
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $signoff_rules
     write_spef $views/${name}_typ.spef
-
-    set handle [open $views/${name}_typ.spef]
-    set spef [read $handle]
-    close $handle
-    dict for {scaled factor} $capacitance_scale {
-        set copy $spef
-        if {![regsub -line {^\*C_UNIT 1 PF$} $copy "*C_UNIT $factor PF" copy]} {
-            error "$views/${name}_typ.spef: no *C_UNIT 1 PF line"
-        }
-        set handle [open $views/${name}_$scaled.spef w]
-        puts -nonewline $handle $copy
-        close $handle
-    }
-    unset spef copy
+    write_scaled_spef $views/${name}_typ.spef $views/$name
 }
 
 read_spef $views/${name}_$corner.spef

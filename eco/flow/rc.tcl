@@ -3,11 +3,13 @@
 # ============================================================================
 
 # Sign-off extracts every corner from one nominal extraction, with the wire
-# capacitance times 1.12 at the slow corner and 0.88 at the fast one and the
-# resistance unchanged. The platform's per-layer values stand for nominal
-# extraction, so each corner gets them scaled in the same way. A session
-# with the slow library alone has one scene and takes the slow scale.
-set capacitance_scale {slow 1.12 fast 0.88 default 1.12}
+# capacitance scaled at the slow and fast corners and the resistance
+# unchanged (flow/extraction.tcl). The platform's per-layer values stand for
+# nominal extraction, so each corner gets them scaled in the same way. A
+# session with the slow library alone has one scene and takes the slow scale.
+source flow/extraction.tcl
+set capacitance_scale $signoff_capacitance_scale
+dict set capacitance_scale default [dict get $signoff_capacitance_scale slow]
 
 # Platform RC lines
 set handle [open $platform_dir/setRC.tcl]

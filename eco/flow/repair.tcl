@@ -5,7 +5,6 @@
 source flow/config.tcl
 source flow/config_backend.tcl
 source eco/flow/settings.tcl
-source eco/flow/signoff_rc.tcl
 if {[info exists ::env(ECO_SETTINGS)]} { source $::env(ECO_SETTINGS) }
 set run_dir $::env(RUN_DIR)
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
