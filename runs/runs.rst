@@ -62,6 +62,8 @@ release-1   sign-off    +0.190    0.000      +0.061     0           0        1,0
 release-1   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run, --release: PASS
 release-2   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       release-1 again at 4c95d58: PASS, same DEF
 release-2   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run, --release: PASS
+fast-1      reading     -0.592    -9.674     not run    not routed  not run  949,897         base placement at 6.666 ns, 57 failing
+fast-1      reading     -0.416    -10.664    not run    ·           not run  1,063,061       route-7's database at 6.666 ns, 84 failing
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -80,7 +82,9 @@ The final revision's records are ``place-f1.rst``, ``route-f1.rst``,
 run ``release-1.rst`` rebuilt both revisions from a clean checkout with
 ``make signoff`` and gave the same databases as route-7 and route-f2.
 Run ``release-2.rst`` repeated it on the scripts of the release and gave
-the same databases and figures again.
+the same databases and figures again. Run ``fast-1.rst`` timed the placed
+and routed databases of the base, unchanged, at the 6.666 ns period of the
+150 MHz speed grade.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the
