@@ -476,10 +476,11 @@ check-fine-second: eco
 # Hand-off views
 # ============================================================================
 
-# The hand-off views of a routed revision are GDS, LEF, netlist, SPEF and
-# Liberty at three corners, with one OpenROAD session a corner. The typical
-# session extracts once for all corners. A finished run is named by its
-# folder and revision, for example:
+# The hand-off views of a routed revision are GDS, LEF, netlist, SPEF, the
+# mode SDCs and Liberty models at three corners in both modes. The typical
+# session extracts once for all corners, and each model has a session of
+# its own (flow/models.sh). A finished run is named by its folder and
+# revision, for example:
 #   make views VIEWS_RUN=FOLDER VIEWS_NAME=tsa_final
 VIEWS_RUN  ?= $(BUILD)
 VIEWS_NAME ?= $(TOP)
@@ -498,13 +499,19 @@ views: $(VIEWS_RUN)/$(VIEWS_STEM).gds
 	@mkdir -p $(VIEWS_LOGS)
 	$(call view_session,typ,CORNER=typ)
 	$(call view_session,slow,CORNER=slow)
-	$(call view_session,fast,CORNER=fast)
 	$(call view_session,shift,CORNER=slow MODE=shift)
+	@echo "== 7_models"
+	@env $(VIEWS_ENV) bash flow/models.sh
 	@ls $(VIEWS_RUN)/views
 
-# The views are read back against the database, and a LEF with a pin on the
-# wrong edge and a Liberty without a hold arc must fail. VIEWS_BASE_LEF names
-# the base revision's LEF, whose pins the final revision's must equal.
+# The views are read back against the database, and each bad case in
+# tests/cases must fail on its own item. VIEWS_BASE_LEF names the base
+# revision's LEF, whose pins the final revision's must equal.
+MODELS_CASES   := models_hold_removed:arcs_func_slow.*s_axis_tvalid \
+                  models_early_removed:early_late_func_slow.*m_axis_tvalid.has.no.early.arc \
+                  models_supply_signal:supplies_func_slow.*lists.VDD.as.a.signal.pin
+MODELS_NODERATE = $(VIEWS_RUN)/checks/models_without_derate
+
 check-views:
 	@mkdir -p $(VIEWS_LOGS)
 	env $(VIEWS_ENV) python3 tests/check_views.py
@@ -515,13 +522,29 @@ check-views:
 	    echo "tests/check_views.py passed a pin on the wrong edge"; exit 1; \
 	fi
 	@grep "^FAIL  lef_pins .*m_axis_tvalid" $(VIEWS_LOGS)/check_views_pin.log || { tail $(VIEWS_LOGS)/check_views_pin.log; exit 1; }
-	@echo "== check_views hold arc removed (must fail)"
-	@if env $(VIEWS_ENV) CHECK_LABEL=case_arc_removed \
-	        VIEWS_CASE=tests/cases/views_arc_removed.py python3 tests/check_views.py \
-	        > $(VIEWS_LOGS)/check_views_arc.log 2>&1; then \
-	    echo "tests/check_views.py passed a Liberty without a hold arc"; exit 1; \
+	env $(VIEWS_ENV) python3 tests/check_models.py
+	@for entry in $(MODELS_CASES); do \
+	    case=$${entry%%:*}; pattern=$${entry#*:}; log=$(VIEWS_LOGS)/check_$$case.log; \
+	    echo "== check_models $$case (must fail)"; \
+	    if env $(VIEWS_ENV) CHECK_LABEL=$$case MODELS_ONLY=none MODELS_CASE=tests/cases/$$case.py \
+	            python3 tests/check_models.py > $$log 2>&1; then \
+	        echo "tests/check_models.py passed $$case"; exit 1; \
+	    fi; \
+	    grep -E "^FAIL  $$pattern" $$log || { tail $$log; exit 1; }; \
+	done
+	@echo "== check_models slow models without the derates (must fail)"
+	@rm -rf $(MODELS_NODERATE) && mkdir -p $(MODELS_NODERATE)
+	@env $(VIEWS_ENV) CORNER=slow MODE=func THREADS=1 MODEL_DIR=$(MODELS_NODERATE) \
+	    MODEL_CASE=tests/cases/model_without_derate.tcl $(OPENROAD) flow/model.tcl \
+	    > $(MODELS_NODERATE)/model.log 2>&1 || { tail $(MODELS_NODERATE)/model.log; exit 1; }
+	@python3 flow/liberty.py $(MODELS_NODERATE)/$(VIEWS_NAME)_slow.model $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(MODELS_NODERATE)/$(VIEWS_NAME)_slow.lib $(MODELS_NODERATE)/$(VIEWS_NAME)_slow_early.lib
+	@if env $(VIEWS_ENV) CHECK_LABEL=case_without_derate MODELS_ONLY=func_slow MODELS_CASE=tests/cases/models_without_derate.py \
+	        MODELS_CASE_DIR=$(MODELS_NODERATE) python3 tests/check_models.py > $(VIEWS_LOGS)/check_models_derate.log 2>&1; then \
+	    echo "tests/check_models.py passed models without the derates"; exit 1; \
 	fi
-	@grep "^FAIL  liberty_slow .*s_axis_tvalid" $(VIEWS_LOGS)/check_views_arc.log || { tail $(VIEWS_LOGS)/check_views_arc.log; exit 1; }
+	@grep -E "^FAIL  wrapper_func_slow .*optimistic" $(VIEWS_LOGS)/check_models_derate.log \
+	    || { tail $(VIEWS_LOGS)/check_models_derate.log; exit 1; }
 
 # The final revision's views from its repaired database, and their pins
 # against the base revision's LEF.

@@ -8,6 +8,12 @@
 
 set cell_fast_lib      $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_fast_lib      $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
+set cell_typ_lib       $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_typ_lib       $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
+set corner_libraries   [dict create \
+    slow [list $cell_slow_lib $sram_slow_lib] \
+    typ  [list $cell_typ_lib  $sram_typ_lib] \
+    fast [list $cell_fast_lib $sram_fast_lib]]
 set sram_gds           $sram_dir/gds/$sram_master.gds
 set cell_gds           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set layer_map          $platform_dir/sg13g2.map

@@ -15,13 +15,7 @@ file mkdir $views
 
 # One corner a session, because with several loaded write_timing_model gives
 # every view the slow corner's clock-to-output, which hides hold at the chip.
-set cell_typ_lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set sram_typ_lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
-set libraries [dict create \
-    slow [list $cell_slow_lib $sram_slow_lib] \
-    typ  [list $cell_typ_lib  $sram_typ_lib] \
-    fast [list $cell_fast_lib $sram_fast_lib]]
-foreach library [dict get $libraries $corner] { read_liberty $library }
+foreach library [dict get $corner_libraries $corner] { read_liberty $library }
 read_db $run_dir/$stem.odb
 
 # ----------------------------------------------------------------------------
@@ -81,10 +75,6 @@ if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
 # at the slow corner.
 if {$corner eq "slow"} {
     write_sdc -no_timestamp $views/${name}_$mode.sdc
-}
-
-if {$mode eq "func"} {
-    write_timing_model -library_name ${name}_$corner -cell_name $top $views/${name}_$corner.lib
 }
 
 if {$corner eq "typ"} {

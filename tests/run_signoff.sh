@@ -39,6 +39,9 @@ run level_tsa_final signoff run signoff/tsa_final.toml -j "$jobs" "${release[@]}
 # Own checks, one after the other beside the runs
 # ----------------------------------------------------------------------------
 
+# Stage hashes, compared with the recorded run that STAGES_RECORD names
+run stages_tsa       make stage-hashes
+run stages_tsa_final make final-stage-hashes
 run scan_tsa         make check-scan SCAN_DB=$BASE/6_final.odb
 run scan_tsa_final   make check-scan SCAN_DB=$FINAL/6_1_eco.odb CHECK_LEVEL=final
 run xprop_tsa        make check-xprop XPROP_NETLIST=$BASE/6_final.v
@@ -73,7 +76,7 @@ for file in $LOGS/*.status; do
     fi
     case $name in
         level_*)   echo "$name: $(grep -E '^SIGNOFF ' "$LOGS/$name.log" | tail -1)" ;;
-        compare_*) echo "$name: $(tail -1 "$LOGS/$name.log")" ;;
+        compare_*|stages_*) echo "$name: $(tail -1 "$LOGS/$name.log")" ;;
         *)       echo "$name: exit status $(cat "$file")" ;;
     esac
 done
