@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
 if {[llength $faults]} {
     error "[llength $faults] supply pins off the supply ports, first: [join [lrange $faults 0 4] {, }]"
 }
-puts "supply pins: $pins of $cells cells on [[dict get $supply_nets POWER] getName] and [[dict get $supply_nets GROUND] getName]"
+set power  [[dict get $supply_nets POWER] getName]
+set ground [[dict get $supply_nets GROUND] getName]
+puts "supply pins: $pins of $cells cells on $power and $ground"
 
 # ----------------------------------------------------------------------------
 # Netlist

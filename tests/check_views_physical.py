@@ -294,7 +294,8 @@ def openroad_part(files, part):
     environment = dict(os.environ, CHECK_PART=part, CHECK_DATABASE=str(files["database"]),
                        CHECK_LEF=str(files["lef"]), CHECK_TECH_LEF=str(files["tech_lef"]),
                        CHECK_FIGURES=str(output))
-    command = ["openroad", "-python", "-no_init", "-exit", str(Path(__file__).with_name("check_views_physical_db.py"))]
+    script = Path(__file__).with_name("check_views_physical_db.py")
+    command = ["openroad", "-python", "-no_init", "-exit", str(script)]
     with open(log, "w") as handle:
         result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not output.exists():
@@ -431,8 +432,8 @@ def check_antennas(files, figures):
     # Read back by OpenROAD's LEF reader
     reader_wrong = []
     for name in signal:
-        text_view = sorted((kind, round(area, 5), area_layer) for kind, area, area_layer, _ in pins[name]["statements"])
-        read_view = sorted((kind, round(area, 5), area_layer) for kind, area, area_layer in figures["read"].get(name, []))
+        text_view = sorted((kind, round(area, 5), layer) for kind, area, layer, _ in pins[name]["statements"])
+        read_view = sorted((kind, round(area, 5), layer) for kind, area, layer in figures["read"].get(name, []))
         if text_view != read_view:
             reader_wrong.append(f"{name} text {text_view} reader {read_view}")
     verdict("lef_antenna_reader", figures["reader"] == 1 and not reader_wrong,
