@@ -500,6 +500,12 @@ views: $(VIEWS_RUN)/$(VIEWS_STEM).gds
 	$(call view_session,typ,CORNER=typ)
 	$(call view_session,slow,CORNER=slow)
 	$(call view_session,shift,CORNER=slow MODE=shift)
+	@echo "== 7_views_antenna"
+	@env $(VIEWS_ENV) openroad -python -no_init -exit flow/lef_antenna.py \
+	    > $(VIEWS_LOGS)/7_views_antenna.log 2>&1 || { tail -30 $(VIEWS_LOGS)/7_views_antenna.log; exit 1; }
+	@echo "== 7_views_pg"
+	@env $(VIEWS_ENV) $(OPENROAD) -threads 4 flow/netlist_pg.tcl \
+	    > $(VIEWS_LOGS)/7_views_pg.log 2>&1 || { tail -30 $(VIEWS_LOGS)/7_views_pg.log; exit 1; }
 	@echo "== 7_models"
 	@env $(VIEWS_ENV) bash flow/models.sh
 	@ls $(VIEWS_RUN)/views
@@ -522,6 +528,21 @@ check-views:
 	    echo "tests/check_views.py passed a pin on the wrong edge"; exit 1; \
 	fi
 	@grep "^FAIL  lef_pins .*m_axis_tvalid" $(VIEWS_LOGS)/check_views_pin.log || { tail $(VIEWS_LOGS)/check_views_pin.log; exit 1; }
+	env $(VIEWS_ENV) python3 tests/check_views_physical.py
+	@echo "== check_views_physical gate area removed (must fail)"
+	@if env $(VIEWS_ENV) CHECK_LABEL=case_antenna_removed \
+	        VIEWS_CASE=tests/cases/views_antenna_removed.py python3 tests/check_views_physical.py \
+	        > $(VIEWS_LOGS)/check_views_antenna.log 2>&1; then \
+	    echo "tests/check_views_physical.py passed a pin without its gate area"; exit 1; \
+	fi
+	@grep "^FAIL  lef_antenna_present .*s_axis_tvalid" $(VIEWS_LOGS)/check_views_antenna.log || { tail $(VIEWS_LOGS)/check_views_antenna.log; exit 1; }
+	@echo "== check_views_physical VDD open (must fail)"
+	@if env $(VIEWS_ENV) CHECK_LABEL=case_vdd_open \
+	        VIEWS_CASE=tests/cases/views_vdd_open.py python3 tests/check_views_physical.py \
+	        > $(VIEWS_LOGS)/check_views_vdd.log 2>&1; then \
+	    echo "tests/check_views_physical.py passed a cell with VDD open"; exit 1; \
+	fi
+	@grep "^FAIL  pg_supplies .*/VDD open" $(VIEWS_LOGS)/check_views_vdd.log || { tail $(VIEWS_LOGS)/check_views_vdd.log; exit 1; }
 	env $(VIEWS_ENV) python3 tests/check_models.py
 	@for entry in $(MODELS_CASES); do \
 	    case=$${entry%%:*}; pattern=$${entry#*:}; log=$(VIEWS_LOGS)/check_$$case.log; \

@@ -112,9 +112,13 @@ def conditions(cell_liberty):
 # ----------------------------------------------------------------------------
 
 # Values are rounded away from the optimistic side: up for checks and late
-# figures, down for early ones.
+# figures, down for early ones. The guard covers linear interpolation between
+# table points, which read up to 1.5 ps optimistic on concave check curves.
+GUARD = 0.003
+
+
 def rounded(value, upward):
-    scaled = value * 1e5
+    scaled = (value + GUARD if upward else value - GUARD) * 1e5
     return (math.ceil(scaled - 1e-6) if upward else math.floor(scaled + 1e-6)) / 1e5
 
 

@@ -65,7 +65,7 @@ set_clock_uncertainty -hold  0 [all_clocks]
 # Table indices: clock transition at the clock pin, data transition at an
 # input and load at an output
 set clock_index {0.0 0.15 0.4}
-set data_index  {0.01 0.05 0.1 0.2 0.3 0.5 0.8}
+set data_index  {0.01 0.05 0.1 0.2 0.3 0.5 0.8 1.5}
 set load_index  {0.001 0.0234 0.039 0.0648 0.108 0.18 0.3}
 
 set clock_ports {}
@@ -116,10 +116,17 @@ proc find_arcs {} {
 
 set arcs [find_arcs]
 set clocks_of_port [dict create]
+set held {}
 foreach arc $arcs {
-    lassign $arc type port clock
+    lassign $arc type port clock kind
     dict lappend clocks_of_port $port $clock
     dict set clocks_of_port $port [lsort -unique [dict get $clocks_of_port $port]]
+    if {$kind eq "hold"} { lappend held $port }
+}
+set searched {}
+foreach arc $arcs {
+    lassign $arc type port
+    if {$type eq "check" && $port ni $held} { lappend searched $port }
 }
 set figures [open $output/$label.model w]
 puts $figures "library $label $corner $mode"
@@ -141,10 +148,12 @@ foreach port $outputs { puts $figures "port $port output" }
 proc ns {seconds} { return [format %.6f [expr {$seconds * 1e9}]] }
 
 # A port with arcs to one clock reads its slack from the port itself, which
-# needs no path search. A port captured by both clocks is searched by clock.
+# needs no path search. A port captured by both clocks, and a reset input
+# bounded by set_max_delay alone, are searched by clock, because the port's
+# slack would also count paths that end on no register of that clock.
 proc port_slack {port clock delay edge} {
-    global clocks_of_port
-    if {[llength [dict get $clocks_of_port $port]] == 1} {
+    global clocks_of_port searched
+    if {[llength [dict get $clocks_of_port $port]] == 1 && $port ni $searched} {
         set slack [get_property [get_ports $port] slack_${delay}_$edge]
         return [expr {abs($slack) > 1e20 ? "none" : $slack}]
     }

@@ -71,10 +71,10 @@ puts "buffers at SRAM inputs shared between banks: [split_sram_nets $sram_split_
 # Diodes at the SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAM's abstract has no antenna values, so a net across its edge can
-# break the rule in the GDS while check_antennas passes. Each net into an
-# SRAM input gets a diode beside the pin, and each gate that an SRAM drives
-# gets one beside it. Legalisation then finds them a site nearby.
+# Each net into an SRAM input gets a diode beside the pin, and each gate
+# that an SRAM drives gets one beside it, so that the long nets at the SRAM
+# edges do not rest on antenna repair alone. Legalisation then finds them a
+# site nearby.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diode_count 0
 proc add_diode {net x y} {

@@ -20,6 +20,7 @@ PLATFORM = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
 SRAM = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 FLOP = "sg13g2_dfrbpq_1"
+DRIVER = "sg13g2_buf_4"
 
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", f"{SRAM_MASTER}_slow_1p08V_125C.lib", 1.08),
@@ -290,7 +291,11 @@ def clock_periods(mode):
 
 
 def wrapper_files(mode, corner, model):
-    """Wrapper netlist, its constraints and the compared pairs."""
+    """Wrapper netlist, its constraints and the compared pairs.
+
+    Each input is launched by a register through the buffer that the block's
+    constraints assume as the driver, and each output is captured by a
+    register at its pin."""
     folder = WORK / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     periods = clock_periods(mode)
@@ -318,7 +323,9 @@ def wrapper_files(mode, corner, model):
         clock = clocks[0]
         flop = re.sub(r"\W", "_", port)
         if direction == "input":
-            cells.append(f"  {FLOP} launch_{flop} (.CLK({clock}), .D(data_in[{index}]), .RESET_B(1'b1), .Q({net}));")
+            cells.append(f"  wire launch_{flop}_q;")
+            cells.append(f"  {FLOP} launch_{flop} (.CLK({clock}), .D(data_in[{index}]), .RESET_B(1'b1), .Q(launch_{flop}_q));")
+            cells.append(f"  {DRIVER} drive_{flop} (.A(launch_{flop}_q), .X({net}));")
             delays = [delay for delay, check in (("max", "setup_rising"), ("min", "hold_rising"))
                       if (check, clock) in pin["arcs"]]
             pairs.append(("input", port, clock, *delays))

@@ -51,10 +51,19 @@ run floorplan_tsa    env RUN_DIR=$BASE FLOORPLAN_DB=$BASE/6_final.odb \
 run floorplan_tsa_final env RUN_DIR=$FINAL FLOORPLAN_DB=$FINAL/6_1_eco.odb STAGE_SCRIPT=tests/check_floorplan.tcl \
                          openroad -no_init -exit eco/flow/stage.tcl
 run grid             make check-grid GRID_BASE=$BASE/6_final.odb GRID_FINAL=$FINAL/6_1_eco.odb
-run views_tsa        make views
-run views_check_tsa  make check-views
-run views_tsa_final  make final-views
-run views_check_tsa_final make check-views-boundary
+
+# Views of both revisions side by side, then their checks, because the
+# final revision's pins are compared with the base's LEF
+run views_tsa        make views &
+base=$!
+run views_tsa_final  make final-views &
+final=$!
+wait $base $final
+run views_check_tsa  make check-views &
+base=$!
+run views_check_tsa_final make check-views-boundary &
+final=$!
+wait $base $final
 wait
 
 # Running-maximum compare slack of each level
