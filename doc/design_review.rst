@@ -14,7 +14,9 @@ The faults below were found in the plan by working concrete cases through it
 against the requirements. Each was shown with a failing case, and the plan and
 this specification were changed for it. Rows DR-1 to DR-11 were found before
 design work, rows SR-1 to SR-5 in a second pass over the plan, and rows
-FR-1 to FR-5 in a review of the final revision's specification. The last column names the
+FR-1 to FR-5 in a review of the final revision's specification. Rows FG-1
+to FG-4 come from a review of the plan of the 150 MHz speed grade
+(speed_grade.rst) before any change to its RTL. The last column names the
 test or run that covers the fix. Bench runs are named by their ``+test=``
 argument, model checks by their function in tests/test_model.py.
 
@@ -197,6 +199,59 @@ argument, model checks by their function in tests/test_model.py.
      - minor
      - k0 and P0 are held in cycle 0 with k2 and P2 (specification 10.4).
      - Final revision bench run ``pingpong``.
+   * - FG-1
+     - Speed grade: the limit of 21 cycles counts the handoff's cycles 0 to
+       20 (specification 3.2), and the base uses all of them. In the eleven
+       runs of the base RTL at 6.666 ns every ``nco_start`` came in cycle
+       20. The assertion in ``tsa.sv`` passes ``nco_start`` in cycle 21, so
+       the plan's NCO fallback (registered table address, ``nco_start`` one
+       cycle later) would take 22 cycles and still pass.
+     - moderate
+     - The count is settled as the specification's, and the fallback is
+       ruled out. The speed grade's assertion requires ``nco_start`` at a
+       count of exactly 20 (speed grade 2.6, 6.2, 7).
+     - RTL assertion of the speed grade's patch in all eleven bench runs at
+       ``+period_ns=6.666``; placement run for the margin of the NCO
+       preload.
+   * - FG-2
+     - Speed grade: admission counted only the FIFO entries, so the port and
+       skid registers added room for two records. In ``backpressure`` at
+       6.666 ns a model of the skid buffer held ten records, kept four hops
+       through the stall instead of three and dropped 12 hops where the base
+       drops 13. The bench passes, because it takes the dropped hops from
+       the records it receives.
+     - moderate
+     - The port and skid registers count as entries in use for admission
+       and for the reply reserve. The FIFO then never holds more than six
+       records and has six entries, which lowers the estimate to 53.58%
+       (speed grade 1.2, 2.4, 5).
+     - RTL assertion of the patch (eight records held, six in the FIFO) in
+       every bench run; formal proof of the same on ``tsa_formatter``.
+   * - FG-3
+     - Speed grade: in the eleven runs the skid register fills twice and
+       empties into the port once (``backpressure``), never in ``stalls``.
+       The plan's formatter properties only count records. A port register
+       that takes the FIFO head instead of the skid's record loses one
+       record and sends the next twice. In a model with that fault all three
+       held in every run, and only ``backpressure`` failed.
+     - moderate
+     - The formal task also proves that the n-th record sent is the n-th
+       written to the output FIFO, with that fault as a must-fail case. The
+       claim that ``stalls`` fills the skid is corrected (speed grade 6.1,
+       6.2).
+     - Formal proof on ``tsa_formatter`` with free inputs and any
+       ``m_axis_tready``, and its must-fail case; bench run
+       ``backpressure``.
+   * - FG-4
+     - Speed grade: the fine pass's margin assumed at most ten retried reads
+       (end at S + 175, 81 cycles to spare). The base RTL at 6.666 ns
+       retried 11 reads in one pass of ``stalls``, so the pass ends at
+       S + 176 and leaves 80 cycles.
+     - minor
+     - The count replaces the estimate, and the margin is stated as any r
+       up to 90 (speed grade 2.6).
+     - RTL assertion on ``tsa_fine.sv`` (no start while the previous pass
+       is pending) in every bench run at ``+period_ns=6.666``.
 
 2. Figures Recomputed
 =====================
@@ -206,3 +261,13 @@ These budgets were recomputed and found sound: the SRAM read path
 budgets, the 21-cycle handoff, the fine pass within its hop, the static IR
 drop, a clock tree of five levels at fanout 8, the circular neighbours of
 bins 0 and 255, and scan chains kept per clock domain.
+
+For the speed grade the following were recomputed at 6.666 ns and found
+sound: the sample FIFO at 150/80 (ready loop of 89.2 ns, flush request seen
+by the core within 20.0 ns), the one-period bounds of the crossings, the
+port and scan budgets, the fine-pass events with their 15 added cycles, the
+ready path of the skid buffer and the area arithmetic. The base RTL passes
+all eleven bench runs at ``+period_ns=6.666``. The grace of 16 ready cycles
+after a flush covers a full output path of eight records with 13. The
+``xor2`` and ``xnor2`` pair of the demodulator's worst path runs from
+3.801 ns, not from 4.025 ns, which is corrected in the plan.

@@ -63,7 +63,9 @@ search are not changed, nor are the SRAMs and their placements, the clock
 gates, the reset synchronizers, the flush handshake and the nine scan
 chains. The speed grade adds one cycle of latency between the output FIFO
 and the ``m_axis`` pins (2.4) and 15 cycles to the fine pass (2.6). The
-interface description specifies neither.
+interface description specifies neither. The output FIFO has six entries
+instead of eight, and with the port and skid registers of 2.4 the block
+still holds at most the eight records of the specification (section 4).
 
 2. Plan of Fixes
 ================
@@ -129,7 +131,7 @@ reaches the demodulator.
 
 Each adder tree then holds the rows of one product instead of two, which
 takes about two full-adder levels out of the path. An ``xor2`` and
-``xnor2`` pair takes 0.447 ns in the worst path (4.025 to 4.248 ns), so the
+``xnor2`` pair takes 0.447 ns in the worst path (3.801 to 4.248 ns), so the
 gain is about 0.9 ns against the 0.416 ns missing routed and 0.555 ns
 placed. The second stage holds one 24-bit addition, and the third the
 present 29-bit addition and truncation, which passes. This is an estimate,
@@ -238,9 +240,27 @@ port first. With ``m_axis_tready`` high the skid stays empty and one
 record leaves each cycle. Each record leaves one cycle later than in the
 base. A core reset clears ``port_valid`` and ``skid_valid`` as it clears
 ``occupied``, and a flush leaves both registers alone, as it leaves the
-FIFO. Admission still counts only the eight FIFO entries, and the two
-registers add room for two records beyond them. ``m_axis_tready`` still
-drives only flop enables (interface description, section 1).
+FIFO. ``m_axis_tready`` still drives only flop enables (interface
+description, section 1).
+
+The records in the port and skid registers count as entries in use, both
+for the admission of a hop and for the reserve of replies (specification,
+section 4). The block then holds at most eight records and drops hops as
+the base does. Were only the FIFO entries counted, the two registers would
+add room for two records. In the ``backpressure`` run at 6.666 ns a model
+of the skid buffer then held ten records, kept four hops through the stall
+instead of three and dropped 12 hops where the base drops 13. The bench
+passes either way, because it takes the dropped hops from the records it
+receives. The counted entries come from flops (``occupied``,
+``port_valid`` and ``skid_valid``), so no path from ``m_axis_tready`` is
+added.
+
+With this count the FIFO needs six entries, and entries 6 and 7 are
+removed. The FIFO can grow only while the skid register is full, because
+with ``skid_valid`` low every cycle with a record at its head pops. With
+the skid register full the port and skid hold two of the eight records,
+which leaves six for the FIFO. The model of the skid buffer reached six
+FIFO entries and eight records in ``backpressure`` and no more.
 
 The port register must be placed at the east edge beside its pins (pins at
 y 160.9 to 1041.2 um, integration notes 2.1), as the head entry is now.
@@ -263,16 +283,16 @@ flops would move their clocks earlier. The outputs do not need that
 ready capture. The SRAM reads keep +1.010 ns (fast-1) with the SRAM clocks
 tapped ahead of their read-data flops (``flow/cts.tcl``). That tap is the
 only skew the flow builds on purpose, and no other skew is planned. The
-register clock pins of ``clk_core`` grow from 8,750 to about 9,124 (section
+register clock pins of ``clk_core`` grow from 8,750 to about 8,996 (section
 5).
 
 2.6 Cycle budgets
 -----------------
 
-The handoff is counted as the assertion in ``rtl/tsa.sv`` counts it. Cycle
-0 is the cycle in which the last bin leaves the transform, and the handoff
-ends in the cycle in which ``nco_start`` is high. The cycles of the base RTL
-are listed below, and the plan keeps each of them.
+Cycle 0 of the handoff is the cycle in which the last bin leaves the
+transform, and the handoff ends with the NCO load in the cycle in which
+``nco_start`` is high. The cycles of the base RTL are listed below, and the
+plan keeps each of them.
 
 =========  ==================================================  ==================================
 Cycle      Step                                                RTL
@@ -288,10 +308,21 @@ Cycle      Step                                                RTL
 20         NCO load, first coefficients registered             ``nco_start``
 =========  ==================================================  ==================================
 
+The limit of 21 cycles (specification, 3.2) counts these cycles 0 to 20
+as its 21 steps, the NCO load being the last. The first coefficients of the
+new frequency are registered at the end of cycle 20, so the NCO runs on it
+from cycle 21. The base therefore uses all 21 cycles and has none to
+spare. The handoff counter in ``rtl/tsa.sv`` starts from cycle 0 and reads
+20 in the cycle of ``nco_start``, which is the figure of 20 cycles in the
+README. Its bound of 21 still passes ``nco_start`` in cycle 21, a handoff
+of 22 steps, so the present assertion cannot see a handoff one cycle over
+the limit. The speed grade's assertion (6.2) requires ``nco_start`` at a
+count of exactly 20. In the eleven bench runs of the base RTL at 6.666 ns
+every handoff reached ``nco_start`` at a count of 20.
+
 The handoff ends in cycle 20 before and after the plan. The demodulator
 and the CORDIC work after it, so their added cycles need no cycle taken
-back. The step table of the specification (3.2) lists the same cycles 0 to
-20 as 21 steps, and the plan holds under that count as well.
+back.
 
 The running-maximum compare stays one bin per cycle, because no fix touches
 ``u_peak``. It keeps +2.178 ns placed and +2.010 ns routed at 6.666 ns
@@ -300,8 +331,10 @@ The running-maximum compare stays one bin per cycle, because no fix touches
 The fine pass starts in cycle 19 (S below) and must end before the next
 start, at least 256 cycles later, because frames start at least 256 cycles
 apart (``frame_age`` in ``tsa_window_store.sv``). Its events are listed
-below, where r is the number of retried reads (about ten at most,
-specification 3.2).
+below, where r is the number of retried reads. The specification (3.2)
+expects about ten at most, but a count in the eleven bench runs of the base
+RTL at 6.666 ns found up to 11 in one pass (``stalls``), eight in
+``config`` and four in ``resets``.
 
 ================================================  ============  ============
 Event                                             Base          Speed grade
@@ -316,7 +349,9 @@ fine record to the formatter (``fine_valid``)     S + 150 + r   S + 165 + r
 next start, at the earliest                       S + 256       S + 256
 ================================================  ============  ============
 
-With ten retries the pass ends by S + 175 and leaves 81 cycles. No fix
+With 11 retries the pass ends by S + 176 and leaves 80 cycles. It ends
+before the next start for any r up to 90, and the assertion on
+``tsa_fine.sv`` in 6.2 fails a pass that does not. No fix
 touches the writer, the hop throttling or the transform, so the spectrum
 interval stays at 256 cycles, and the accepted sample rate rises with the
 clock to 32 x 150 / 256 = 18.75 MS/s.
@@ -439,8 +474,8 @@ Fix                    Flops       Other cells                                 A
 demodulator products   +182        eight final adders, 180 bits                20,558
 NCO preload            -10         ·                                           -635
 CORDIC step            +72         control                                     4,672
-skid buffer            +130        192 ``mux2_1``, 9 ``buf_4``, control        11,970
-total                  +374                                                    36,565
+skid buffer            +2          192 ``mux2_1``, 9 ``buf_4``, control        3,991
+total                  +246                                                    28,586
 =====================  ==========  ==========================================  ==============
 
 The demodulator's 182 flops are the 180 bits of the product registers of
@@ -449,8 +484,10 @@ final adder, which adds eight adders of 22 and 23 bits, while the pair sums
 take over the present registers. The NCO loses the ten significant flops of
 ``start_phase``. The CORDIC adds ``x_shifted``, ``y_shifted``, ``angle``,
 ``y_negative`` and ``adding``. The skid buffer adds 130 flops with the port
-select and both enables as multiplexers, and a buffer tree for
-``m_axis_tready``.
+select and both enables as multiplexers, a buffer tree for
+``m_axis_tready`` and the count of held records (250 um² with the
+control). Removing FIFO entries 6 and 7 takes out 128 flops. Their shift
+multiplexers are left in the estimate.
 
 The measure of the specification (9.1) divides the standard-cell area after
 synthesis and scan replacement by the core less the six SRAM footprints.
@@ -461,16 +498,16 @@ which gives 1,780,248.6 um². The result is compared with the limit below.
 Netlist                                    Area (um²)      Utilization
 =========================================  ==============  ==============
 base revision                              925,351.3       51.98%
-speed grade, estimate                      961,916         54.03%
-speed grade, adders at twice the estimate  970,916         54.54%
+speed grade, estimate                      953,937         53.58%
+speed grade, adders at twice the estimate  962,937         54.09%
 limit                                      996,939         56.00%
 =========================================  ==============  ==============
 
-The speed grade leaves 35,023 um² under the limit, 3.8% of the base
-netlist, for the synthesis at 6,666 ps. The logic cells grow by about
-1,100 to about 45,700, under the size check's bound of 93,000. The scan
-flops grow from 9,341 to 9,715, and the eight ``clk_core`` chains to about
-1,141 flops each (46 us of shift at 25 MHz).
+The speed grade leaves 43,002 um² under the limit, 4.6% of the base
+netlist, for the synthesis at 6,666 ps. The logic cells grow by about 850
+to about 45,400, under the size check's bound of 93,000. The scan flops
+grow from 9,341 to 9,587, and the eight ``clk_core`` chains to about 1,125
+flops each (45 us of shift at 25 MHz).
 
 6. Tests
 ========
@@ -486,14 +523,19 @@ picoseconds, so ``clk_core`` runs at 6.668 ns in simulation. Each run must
 end with ``BENCH PASS``, and ``workload`` must give ``spectrum_cycles`` of
 256 or less. The bench checks the values and the order of each kind of
 record, not their cycle, so the added latencies do not change its verdict.
-The skid register is filled in ``backpressure`` (``m_axis_tready`` low for
-5,120 cycles) and ``stalls`` (``m_axis_tready`` random).
+In the eleven runs the skid register is filled only twice, in
+``backpressure`` (``m_axis_tready`` low for 5,120 cycles) and in
+``core_reset``, and it empties into the port once, at the end of the stall
+in ``backpressure``. In ``stalls`` the records come far apart, and the port
+never holds more than one. The bench therefore exercises the skid buffer
+very little, and its correctness rests on the proof of 6.2.
 
 After a sample-side reset the bench lets older records leave for 16 cycles
-of ``m_axis_tready`` high (``FLUSH_GRACE``). A full output path of ten
-records, the flush's crossing of up to four core cycles and the added cycle
-would take 15 of them. In ``ddc_reset`` and ``resets`` ``m_axis_tready``
-stays high, so only a few records are held when such a reset comes.
+of ``m_axis_tready`` high (``FLUSH_GRACE``). A full output path of eight
+records (2.4), the flush's crossing of up to four core cycles and the added
+cycle would take 13 of them. In ``ddc_reset`` and ``resets``
+``m_axis_tready`` stays high, so only a few records are held when such a
+reset comes.
 
 The four-state check (``make check-xprop``) must find ``port_valid`` and
 ``skid_valid`` known after each reset, and the mutant run of the sign-off
@@ -508,8 +550,9 @@ assertions alone and are removed by synthesis, as the handoff counter is.
 ======================  ===================================================  ==================================
 File                    Assertion                                            Fails on
 ======================  ===================================================  ==================================
-``tsa.sv``              ``nco_start`` comes at a handoff count of 20,        a change that lengthens the
-                        beside the present bound of 21                       handoff
+``tsa.sv``              ``nco_start`` comes at a handoff count of exactly    a handoff over the 21 cycles of
+                        20, the last within the limit (2.6)                  the limit, which the present
+                                                                             bound of 21 passes
 ``tsa_fine.sv``         no ``start`` while the previous pass has neither     a fine pass longer than the
                         given its record nor been flushed                    spacing of frames
 ``tsa_fine.sv``         128 products are added between ``start`` and         a product lost or added twice in
@@ -524,11 +567,22 @@ File                    Assertion                                            Fai
                         pop while ``skid_valid``                             skid register
 ``tsa_formatter.sv``    records popped less records sent equals              a record lost or sent twice
                         ``port_valid + skid_valid``
+``tsa_formatter.sv``    records in the FIFO, port and skid register plus     a hop admitted or a reply written
+                        promised entries never exceed eight, and the FIFO    beyond the eight records of the
+                        never holds more than six                            specification (section 4)
 ======================  ===================================================  ==================================
 
-The three formatter assertions must also be proved on ``tsa_formatter``
+The four formatter assertions must also be proved on ``tsa_formatter``
 alone with free inputs and any ``m_axis_tready``, as a SymbiYosys task
-beside those in ``tests/formal``.
+beside those in ``tests/formal``. Their counts do not compare records. A
+port register that takes the FIFO head instead of the skid's record loses
+one record and sends the next one twice, and every count still agrees. In
+a model of the skid buffer with that fault the first three formatter
+assertions held in all eleven runs, and only ``backpressure`` failed, at
+the one cycle in which the skid empties into the port. The task therefore also proves that
+for any n the n-th record sent on ``m_axis`` is the n-th record written to
+the output FIFO. The fault above is kept as a must-fail case of the task,
+which must give a counterexample on it.
 
 6.3 Layout runs
 ---------------
@@ -572,11 +626,11 @@ The points below are not settled by this plan.
   synthesis, each copy driving half the products. That shortens the
   0.699 ns of fan-out buffers at the start of the worst path (2.412 to
   3.111 ns) without a cycle.
-- Should the NCO preload not suffice, the table address can be registered
-  and ``nco_start`` delayed by one cycle. The assertion's count then
-  reaches its bound of 21, and the step table of the specification (3.2)
-  grows to 22 steps. Which of the two counts the limit of 21 cycles means
-  must be settled before that cycle is spent.
+- Should the NCO preload not suffice, a fallback must still load the NCO
+  in cycle 20. Registering the table address and delaying ``nco_start`` by
+  one cycle gives a handoff of 22 cycles against the limit of 21 (2.6), so
+  it cannot be used, and no other fallback is known. The preload's
+  estimate of +1.3 ns must therefore hold at placement.
 - The area rests on an assumed 50 um² an adder bit and on synthesis at
   6,666 ps, which may grow the untouched units as well. The trial synthesis
   decides both.
