@@ -339,6 +339,12 @@ STAGES_RECORD   ?= runs/stages/release-2
 stage-hashes:
 	bash flow/stage_hashes.sh $(BUILD) $(STAGES)
 	python3 tests/compare_stages.py $(STAGES_RECORD)_tsa.sha256 $(BUILD)/stages.sha256
+	@echo "== compare_stages unparsed record (must fail)"
+	@if python3 tests/compare_stages.py tests/cases/stages_unparsed.sha256 $(BUILD)/stages.sha256 \
+	        > $(BUILD)/stages_case.log 2>&1; then \
+	    echo "tests/compare_stages.py passed an unparsed line"; exit 1; \
+	fi
+	@grep "unparsed line" $(BUILD)/stages_case.log || { cat $(BUILD)/stages_case.log; exit 1; }
 
 final-stage-hashes:
 	bash flow/stage_hashes.sh $(FINAL) $(STAGES) 6_1_eco
