@@ -409,7 +409,7 @@ index 7ee6c8d..8d2b39b 100644
 +
  endmodule
 diff --git a/rtl/tsa_formatter.sv b/rtl/tsa_formatter.sv
-index 8f91acf..2867298 100644
+index 8f91acf..e2f6839 100644
 --- a/rtl/tsa_formatter.sv
 +++ b/rtl/tsa_formatter.sv
 @@ -22,14 +22,24 @@ module tsa_formatter (
@@ -582,18 +582,18 @@ index 8f91acf..2867298 100644
 +
 +  always_ff @(posedge clk) begin
 +    if (reset_n) begin
-+      assert (!stalled_before || (m_axis_tvalid && m_axis_tdata == data_before))
++      record_held:     assert (!stalled_before || (m_axis_tvalid && m_axis_tdata == data_before))
 +        else $error("tsa_formatter: record changed or withdrawn before its transfer");
-+      assert (port_valid || !skid_valid)
++      skid_behind:     assert (port_valid || !skid_valid)
 +        else $error("tsa_formatter: skid register full with the port empty");
-+      assert (!(pop && skid_valid))
++      skid_kept:       assert (!(pop && skid_valid))
 +        else $error("tsa_formatter: pop with the skid register full");
-+      assert (popped_count - sent_count == 16'(held))
++      records_counted: assert (popped_count - sent_count == 16'(held))
 +        else $error("tsa_formatter: %0d records popped, %0d sent, %0d held",
 +                    popped_count, sent_count, held);
-+      assert (5'(fifo_count) + 5'(claimed) <= 5'd8)
++      records_bounded: assert (5'(fifo_count) + 5'(claimed) <= 5'd8)
 +        else $error("tsa_formatter: %0d records in use and promised", fifo_count + 4'(claimed));
-+      assert (!(write_enable && !pop && occupied[ENTRIES-1]))
++      fifo_bounded:    assert (!(write_enable && !pop && occupied[ENTRIES-1]))
 +        else $error("tsa_formatter: record written to a full FIFO");
 +    end
 +  end
