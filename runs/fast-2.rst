@@ -117,6 +117,22 @@ port in ``backpressure`` and one fill without a transfer in ``core_reset``.
 No other run filled the skid. ``backpressure`` reached six FIFO entries and
 eight records in use and promised, and no run more.
 
+A second scratch monitor, bound into ``tsa_fine``, measured each pass from
+``start`` to its record at 6.666 ns on both revisions. The longest pass and
+the closest starts of each revision are given below.
+
+=====================================  ============  ============
+Figure                                 Base          Speed grade
+=====================================  ============  ============
+pass without retried reads (cycles)    150           165
+longest pass, ``stalls`` (cycles)      161           176
+closest starts, every run (cycles)     256           256
+margin before the next start           95            80
+=====================================  ============  ============
+
+These are the events S + 150 + r and S + 165 + r of the plan with r = 11,
+and the margin of 80 cycles is that of FG-4.
+
 4. Bench
 ========
 
