@@ -409,7 +409,7 @@ index 7ee6c8d..8d2b39b 100644
 +
  endmodule
 diff --git a/rtl/tsa_formatter.sv b/rtl/tsa_formatter.sv
-index 8f91acf..e2f6839 100644
+index 8f91acf..5d6c023 100644
 --- a/rtl/tsa_formatter.sv
 +++ b/rtl/tsa_formatter.sv
 @@ -22,14 +22,24 @@ module tsa_formatter (
@@ -501,7 +501,7 @@ index 8f91acf..e2f6839 100644
 -  // Shift toward the head on each transfer
 -  assign pop = occupied[0] && m_axis_tready;
 +  // Shift toward the head whenever the skid register is free. m_axis_tready
-+  // reaches no entry, so its path ends at the port and skid flags.
++  // reaches no entry, so its path ends at the port register and skid_valid.
 +  assign pop = occupied[0] && !skid_valid;
  
    assign occupied_above = {1'b0, occupied[ENTRIES-1:1]};
