@@ -85,7 +85,8 @@ for file in $LOGS/*.status; do
     fi
     case $name in
         level_*)   echo "$name: $(grep -E '^SIGNOFF ' "$LOGS/$name.log" | tail -1)" ;;
-        compare_*|stages_*) echo "$name: $(tail -1 "$LOGS/$name.log")" ;;
+        compare_*) echo "$name: $(tail -1 "$LOGS/$name.log")" ;;
+        stages_*)  echo "$name: $(grep '^stages:' "$LOGS/$name.log" | tail -1)" ;;
         *)       echo "$name: exit status $(cat "$file")" ;;
     esac
 done
