@@ -92,7 +92,40 @@ proc paths {args} {
     return [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
 }
 
-# Arcs: input checks by capture clock, output arcs by launch clock
+# write_timing_model's own model is kept for its arcs and its pin
+# capacitances, pin and wire.
+set reference $output/$label.reference.lib
+write_timing_model -library_name reference -cell_name $top $reference
+set handle [open $reference]
+set text [read $handle]
+close $handle
+file delete $reference
+
+# Arcs: input checks by capture clock, output arcs by launch clock. The path
+# search alone once lost every arc of the resets and scan inputs in one
+# session out of twelve, so the arcs of the reference model are added.
+proc reference_arcs {text} {
+    global clock_of_port
+    set arcs {}
+    set starts [regexp -all -indices -inline {pin\("([^"]+)"\)\s*\{} $text]
+    foreach {whole name} $starts {
+        set port [string range $text {*}$name]
+        set body [string range $text [lindex $whole 1] end]
+        set next [regexp -indices {pin\("[^"]+"\)\s*\{} $body found]
+        if {$next} { set body [string range $body 0 [lindex $found 0]] }
+        foreach {-> related type} [regexp -all -inline {related_pin\s*:\s*"(\w+)"\s*;\s*timing_type\s*:\s*(\w+)\s*;} $body] {
+            if {![dict exists $clock_of_port $related]} continue
+            set clock [dict get $clock_of_port $related]
+            switch $type {
+                setup_rising { lappend arcs [list check $port $clock setup] }
+                hold_rising  { lappend arcs [list check $port $clock hold] }
+                rising_edge  { lappend arcs [list delay $port $clock late] [list delay $port $clock early] }
+            }
+        }
+    }
+    return $arcs
+}
+
 proc find_arcs {} {
     global inputs outputs
     set arcs {}
@@ -114,7 +147,11 @@ proc find_arcs {} {
     return $arcs
 }
 
-set arcs [find_arcs]
+set searched_arcs [find_arcs]
+set arcs [lsort -unique [concat $searched_arcs [reference_arcs $text]]]
+if {[llength $arcs] != [llength $searched_arcs]} {
+    puts "path search found [llength $searched_arcs] arcs, the reference model adds [expr {[llength $arcs] - [llength $searched_arcs]}]"
+}
 set clocks_of_port [dict create]
 set held {}
 foreach arc $arcs {
@@ -151,9 +188,9 @@ proc ns {seconds} { return [format %.6f [expr {$seconds * 1e9}]] }
 # needs no path search. A port captured by both clocks, and a reset input
 # bounded by set_max_delay alone, are searched by clock, because the port's
 # slack would also count paths that end on no register of that clock.
-proc port_slack {port clock delay edge} {
+proc port_slack {port clock delay edge {fallback 0}} {
     global clocks_of_port searched
-    if {[llength [dict get $clocks_of_port $port]] == 1 && $port ni $searched} {
+    if {$fallback || ([llength [dict get $clocks_of_port $port]] == 1 && $port ni $searched)} {
         set slack [get_property [get_ports $port] slack_${delay}_$edge]
         return [expr {abs($slack) > 1e20 ? "none" : $slack}]
     }
@@ -161,23 +198,29 @@ proc port_slack {port clock delay edge} {
     return [expr {[llength $path] ? [ns [$path slack]] : "none"}]
 }
 
-proc arc_figures {arc} {
+# A searched arc that finds no path at either edge takes the port's own
+# slack, which covers every clock and so errs on the pessimistic side.
+proc arc_figures {arc {fallback 0}} {
     lassign $arc type port clock kind
     set period [get_property [get_clocks $clock] period]
     set values {}
     foreach edge {rise fall} {
         if {$type eq "check"} {
             set delay [expr {$kind eq "setup" ? "max" : "min"}]
-            set slack [port_slack $port $clock $delay $edge]
+            set slack [port_slack $port $clock $delay $edge $fallback]
             if {$slack eq "none"} { lappend values $edge none; continue }
             lappend values $edge [expr {$kind eq "setup" ? $period - $slack : -$slack}]
         } else {
             set delay [expr {$kind eq "late" ? "max" : "min"}]
-            set slack [port_slack $port $clock $delay $edge]
+            set slack [port_slack $port $clock $delay $edge $fallback]
             if {$slack eq "none"} { lappend values $edge none none; continue }
             set arrival [expr {$kind eq "late" ? $period - $slack : $slack}]
             lappend values $edge $arrival [get_property [get_ports $port] slew_${delay}_$edge]
         }
+    }
+    if {!$fallback && [llength [lsearch -all -exact $values none]] == [llength $values] - 2} {
+        puts "no path for [join $arc], the port's own slack is taken"
+        return [arc_figures $arc 1]
     }
     return $values
 }
@@ -281,13 +324,6 @@ foreach port $freed {
 # Pin capacitance and area
 # ----------------------------------------------------------------------------
 
-# write_timing_model's own pin capacitances, pin and wire, are kept.
-set reference $output/$label.reference.lib
-write_timing_model -library_name reference -cell_name $top $reference
-set handle [open $reference]
-set text [read $handle]
-close $handle
-file delete $reference
 set count 0
 foreach {-> pin direction capacitance} [regexp -all -inline \
         {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)\s*;\s*(?:clock\s*:\s*true\s*;\s*)?capacitance\s*:\s*([\d.]+)} $text] {
