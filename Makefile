@@ -333,7 +333,7 @@ $(FINAL)/6_1_eco.gds: $(FINAL)/gds.digest
 # compared with a recorded run. A difference is reported, not failed. The
 # stages are not rebuilt here.
 STAGES          := 1_synth 2_scan 3_floorplan 4_grid 5_place 5_1_stitch 5_2_cts 5_3_hold 5_4_grt 5_4_route 6_final
-STAGES_RECORD   ?= runs/stages/release-2
+STAGES_RECORD   ?= runs/stages/release-3
 
 .PHONY: stage-hashes final-stage-hashes
 stage-hashes:

@@ -22,47 +22,73 @@ revision (``NAME`` below is ``tsa`` or ``tsa_final``). The macro, cell and
 module inside each view are named ``tsa`` in both revisions. The views are
 the files below.
 
-=========================  ==============================================================
-File                       Content
-=========================  ==============================================================
-``NAME.gds``               layout, a copy of the run's GDS, kit cells and SRAMs by
-                           reference
-``NAME.lef``               abstract for placement and routing (pins, obstructions)
-``NAME.v``                 gate netlist without fill cells, no supply ports
-``NAME_slow.lib``          timing model, slow_1p08V_125C (SRAM slow_1p08V_125C)
-``NAME_typ.lib``           timing model, typ_1p20V_25C (SRAM typ_1p20V_25C)
-``NAME_fast.lib``          timing model, fast_1p32V_m40C (SRAM fast_1p32V_m55C)
-``NAME_slow.spef``         parasitics, max RC (capacitance x 1.12)
-``NAME_fast.spef``         parasitics, min RC (capacitance x 0.88)
-``NAME_typ.spef``          parasitics, nominal extraction
-``NAME_func.sdc``          block constraints, functional mode
-``NAME_shift.sdc``         block constraints, scan shift mode
-=========================  ==============================================================
+================================  ==========================================================
+File                              Content
+================================  ==========================================================
+``NAME.gds``                      layout, a copy of the run's GDS, kit cells and SRAMs by
+                                  reference
+``NAME.lef``                      abstract for placement and routing (pins with their
+                                  antenna areas, obstructions)
+``NAME.v``                        gate netlist without fill cells, no supply ports
+``NAME_pg.v``                     gate netlist with ``VDD`` and ``VSS`` ports, every
+                                  supply pin connected, fill cells and diodes included
+``NAME_CORNER.lib``               timing model, functional mode, late arcs
+``NAME_CORNER_early.lib``         timing model, functional mode, early arcs
+``NAME_shift_CORNER.lib``         timing model, shift mode, late arcs
+``NAME_shift_CORNER_early.lib``   timing model, shift mode, early arcs
+``NAME_slow.spef``                parasitics, max RC (capacitance x 1.12)
+``NAME_fast.spef``                parasitics, min RC (capacitance x 0.88)
+``NAME_typ.spef``                 parasitics, nominal extraction
+``NAME_func.sdc``                 block constraints, functional mode
+``NAME_shift.sdc``                block constraints, scan shift mode
+================================  ==========================================================
+
+``CORNER`` is ``slow`` (slow_1p08V_125C, SRAM slow_1p08V_125C), ``typ``
+(typ_1p20V_25C) or ``fast`` (fast_1p32V_m40C, SRAM fast_1p32V_m55C).
 
 The parasitics come from one extraction with the OpenRCX rules of the kit
 and the cut resistances of the technology LEF, as in the sign-off command.
 The slow and fast files differ from the nominal one only in their
-``*C_UNIT`` line. On route-7 the nominal file equals that of the sign-off
-run (signoff-4) apart from its date.
+``*C_UNIT`` line.
 
-Each Liberty model is written in an OpenROAD session with that corner alone,
-from the block's functional constraints with no driving cell on
-``clk_core`` and ``clk_ddc``. The run-time copies of those constraints stay
-beside the views (``NAME_func_views.sdc``, ``NAME_shift_views.sdc``). The
-two mode SDCs are written from them after extraction at the slow corner, so
+Each signal pin of ``NAME.lef`` states its antenna areas on the pin's own
+layer, taken from the routed database and the cells' LEF by
+``flow/lef_antenna.py``. An input gives the gate area that its net reaches
+inside the block, and an output gives the diffusion area of its driver. An
+input with a diode on its net also gives the diode's diffusion area
+(``rst_core_n``, and ``scan_en`` in the final revision). No output net
+reaches a gate inside the block, and no port net reaches an SRAM pin. The
+pins carry no partial metal area, so the chip's antenna check does not
+include the block's own wiring on the port nets (up to 1,630 um, on
+``test_mode``), which the block's own antenna check covers.
+
+``NAME_pg.v`` holds the cells and signal connections of ``NAME.v``, plus
+the fill cells, the ``VDD`` and ``VSS`` ports and every supply pin, for the
+chip's LVS and power-aware simulation. The SRAM supplies appear under their
+LEF names, escaped (``\VDD!`` and ``\VDDARRAY!`` on ``VDD``, ``\VSS!`` on
+``VSS``). The kit's Verilog cell models have no supply ports, so
+power-aware simulation needs cell models with supply pins.
+
+The two mode SDCs are written at the slow corner from the block's
+constraints without a driving cell on ``clk_core`` and ``clk_ddc``, so
 their port budgets name the reference registers chosen there (section 4).
+The run-time copies stay beside the views (``NAME_func_views.sdc``,
+``NAME_shift_views.sdc``). The Liberty models are described in section 4.2.
 
-The view check of the project (``tests/check_views.py``) reads the views
-back against the database. It passes all items on the route-7 views. A LEF
-with one pin moved to the wrong edge or a Liberty model without one hold arc
-fails it.
+The project's view checks
+read every view back against the database (``tests/check_views.py``,
+``tests/check_views_physical.py`` and ``tests/check_models.py``), and each
+has bad cases in ``tests/cases`` that must fail: a LEF pin on the wrong
+edge, a pin without its antenna area, a supply-aware netlist with one cell's
+``VDD`` open, a model without one hold arc, an output without its early
+arc, ``VDD`` listed as a signal pin, and models written without the
+derates.
 
-Release 1.0 is the commit tagged ``v1.0``. Its views are those that
+Release 1.1 is the commit tagged ``v1.1``. Its views are those that
 ``make views`` and ``make final-views`` write from the databases of run
-release-2, which rebuilt both revisions from a clean checkout of the
-release scripts. Those databases equal route-7 and route-f2 (and those of
-release-1), and the view check passed on both revisions' views in that
-run.
+release-3, which rebuilt both revisions from a clean checkout. All view
+checks passed on both revisions' views in that run, and every bad case
+failed on its own item.
 
 2. Pins
 =======
@@ -127,14 +153,17 @@ the block, so the chip needs no constraint between them beyond its own. The
 clocks are listed below.
 
 ============  ===========  =========  ==================================================
-Clock         Frequency    Pin        Clock tree latency, slow corner (route-7, model)
+Clock         Frequency    Pin        Clock tree latency, slow corner (release-3, model)
 ============  ===========  =========  ==================================================
-clk_core      137.5 MHz    south      0.94 to 1.71 ns
-clk_ddc       80 MHz       west       0.43 to 0.59 ns
+clk_core      137.5 MHz    south      0.89 to 1.72 ns
+clk_ddc       80 MHz       west       0.41 to 0.61 ns
 ============  ===========  =========  ==================================================
 
 In shift mode both clocks run at 25 MHz. The latencies are the Liberty's
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the base, with
+the derates and a clock edge of zero transition at the pin. The final
+revision's are 0.90 to 1.90 ns (``clk_core``) and 0.52 to 0.64 ns
+(``clk_ddc``).
 
 ``rst_core_n`` and ``rst_ddc_n`` are active low. Each is asserted
 asynchronously and released synchronously to the clock of its domain inside
@@ -179,47 +208,96 @@ A mid-size buffer (``sg13g2_buf_4``) drives every input and 10 fF loads
 every output in the block's constraints. The uncertainties are 0.22 ns
 (clk_core) and 0.40 ns (clk_ddc) for setup and 0.05 ns for hold. The
 block was signed off with 5% OCV derates on cells and nets, with setup
-slack +0.190 ns and hold slack +0.061 ns over all corners and both modes,
-and 0.143 ns of port skew (signoff-4). In shift mode every scan port and
+slack +0.198 ns and hold slack +0.060 ns over all corners and both modes,
+and 0.141 ns of port skew (release-3). In shift mode every scan port and
 ``scan_en`` get a quarter of the 40 ns cycle (10.0 ns) on each side, and
 the streams keep their functional budgets.
 
 4.2 Using the Liberty models
 ----------------------------
 
-The models hold a setup and a hold arc for every data input, a
-clock-to-output table for every stream output, and the clock tree path of
-each clock. The chip must time them with propagated clocks, because with
-ideal clocks OpenSTA takes the clock tree path out of the clock-to-output
-arcs. The view check compared each model with the timing of the block itself
-(the same SDC and the SPEF of the corner) on route-7. The points below hold
-for those models.
+Each corner has a late and an early model of the same cell ``tsa``. They
+carry the same setup and hold checks and clock tree paths, and they differ
+only in each output's clock-to-output arc, which is the latest path in the
+late model and the earliest in the early model. The chip reads both into
+each corner, the late model for max and the early one for min.
 
-- The models carry no OCV derate, because write_timing_model leaves the
-  constraints' derates aside. With the 5% derates the block reads up to
-  0.198 ns worse on input checks and 0.095 ns later at the outputs than
-  the slow model (0.081 and 0.043 ns at the fast corner). The chip must
-  therefore derate the delay and check arcs of the macro in the same way as
-  its other cells.
-- Each output has one clock-to-output table, made from the latest path,
-  which the chip also reads for hold. The block's derated earliest output
-  is up to 0.180 ns earlier than the slow model's and 0.078 ns earlier than
-  the fast model's, so the chip must keep that much extra hold margin at
-  registers that capture the block's outputs.
-- Without derates the models' input checks equal the block's to 1 ps, and
-  their clock-to-output reads later than the block's by up to 0.047 ns
-  (slow) and 0.019 ns (fast), because the model drives the net's lumped
-  capacitance where the block's timer reduces the extracted RC net.
-- The input checks include the delay of the assumed ``sg13g2_buf_4`` into
-  each pin. Because the chip adds its driver as well, the models read that
-  delay (at most 0.05 ns, on ``m_axis_tready``) pessimistic for setup and
-  optimistic for hold.
-- ``scan_en``, ``test_mode`` and ``scan_out`` have no arcs, since the
-  functional mode holds the test pins low and ``scan_out`` is gated low by
-  ``test_mode``. The shift mode has no Liberty model, and scan timing at
-  the chip follows the budgets of section 4.1.
-- The models list ``VDD`` and ``VSS`` as plain inputs without arcs. They
-  must stay unconnected in the chip's netlist or be ignored by its tools.
+.. code-block:: tcl
+
+   read_liberty -max views/tsa_slow.lib
+   read_liberty -min views/tsa_slow_early.lib
+
+With scenes, the pair goes to ``define_scene`` as ``-liberty_max`` and
+``-liberty_min``. A chip that reads only the late model takes the latest
+clock-to-output for hold too, which is optimistic by up to the difference
+between the two tables (up to 0.28 ns at the slow corner and 0.12 ns at
+the fast one in release-3).
+
+The models are written by ``flow/model.tcl`` and ``flow/liberty.py`` from
+the block's own timing, with the constraints of the mode, the corner's
+SPEF and the 5% OCV derates of sign-off. The figures are taken from the
+block with no driving cell at its inputs and no clock uncertainty, because
+the chip adds its own driver and its own uncertainty. Each arc is referenced
+to the clock pin and tabulated as below. Values are rounded away from the
+optimistic side (up for checks and late arcs, down for early arcs), after
+a guard of 3 ps that covers the interpolation between table points.
+
+=========================  ============================  ======================================
+Arc                        Table                         Index points
+=========================  ============================  ======================================
+setup and hold checks      clock pin transition x data   0, 0.15, 0.4 ns x 0.01, 0.05, 0.1,
+                           pin transition                0.2, 0.3, 0.5, 0.8, 1.5 ns
+clock-to-output, late      clock pin transition x load   0, 0.15, 0.4 ns x 0.001 to 0.3 pF
+and early, and output                                    (7 points)
+transition
+clock tree path, min and   clock pin transition          0, 0.15, 0.4 ns
+max
+=========================  ============================  ======================================
+
+The chip must time the macro with propagated clocks, because with ideal
+clocks OpenSTA takes the clock tree path out of the clock-to-output arcs.
+The derates are already in the arcs, so the chip's own derates must not
+reach the macro's delay arcs:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_tsa]
+   set_timing_derate -late  1.0 -cell_delay [get_cells u_tsa]
+
+No margin for the block is needed beyond that. The view check times a
+wrapper that places the macro between registers on every port, with these
+settings and no block netlist, in both modes at every corner. It compares
+each port's slack at each edge with that of the block timed in the same
+context (the wrapper's arrival and required times as the port budgets).
+In release-3 the slack through the models was at most 0.016 ns below the
+block's own, and never above it beyond 0.0005 ns of rounding, at all 2,772
+compared port edges of each revision. The view check allows 0.020 ns
+below, and fails a model that reads above. The largest differences come
+from the resets in shift mode, where the timer takes the worst slew of
+every input at gates shared with other inputs. Models written without the
+derates (slow corner, functional mode) read above the block at all 442
+port edges, by 0.11 ns on ``m_axis_tdata[0]``, and fail the check.
+
+The output pins carry no capacitance of their own, because the
+clock-to-output tables count the block's net up to the pin. ``VDD`` and
+``VSS`` are ``pg_pin`` groups with a ``voltage_map`` at the corner's
+voltage, and every signal pin names them as its related power and ground
+pins.
+
+The shift models hold the checks of ``scan_in`` and ``scan_en`` and the
+clock-to-output of ``scan_out`` at the 40 ns shift clocks, so that the chip
+times its scan paths from them rather than from the budgets of section 4.1.
+``scan_en`` is held at 1 by case analysis in the shift constraints, and its
+checks are taken with the case analysis removed, because the chip switches
+it between shift and capture cycles. ``test_mode`` has no arc in either
+mode, because both modes' constraints hold it constant by case analysis.
+The chip must hold it constant within each mode as well. A change of
+``test_mode`` is not timed by the models.
+
+The resets are bounded by one core period with no hold check in the
+block's constraints (section 3). Their setup arcs give that bound against
+the clock edge at the pin, which holds as long as the chip's clock has the
+block's period and uncertainty.
 
 5. Scan
 =======
@@ -248,15 +326,16 @@ pattern unaltered in the project's netlist simulation of route-7.
 =================
 
 The sign-off command passed on route-7 (signoff-4 and signoff-5), on
-route-f2 (signoff-f2) and on both again in release-1 and release-2 with
+route-f2 (signoff-f2), on both again in release-1 and release-2, and on
+release 1.1's databases in release-3 with
 its release bars, but it does not judge everything. The DRC and LVS runs treat each SRAM as a black
 box, and the insides of the SRAMs are left to the kit. Density was not
 checked, and the fill of the chip must bring every layer over the block
-within the density rules of the kit. Antennas at the SRAM edges are not
-judged by any check, because the SRAM abstract carries no antenna gate area.
-The flow places a diode at every SRAM input and at every gate that an SRAM
-output drives. The command does not compare the Liberty models with the
-layout, which the view check does within the limits of section 4.2.
+within the density rules of the kit. The SRAM's LEF gives gate
+areas for all of its inputs and diffusion areas for all of its outputs, and
+the flow also places a diode at every SRAM input and at every gate that an
+SRAM output drives. The command does not compare the Liberty models with
+the layout, which the view check does (section 4.2).
 
 7. Revisions
 ============
@@ -274,6 +353,7 @@ the files of that revision (``tsa.*`` or ``tsa_final.*``) and never both.
 The view check compares the LEF pins of the final revision with those of the
 base revision and fails on any difference. The final revision has separate
 timing models, which must replace the base models together with its GDS,
-netlist and SPEF. The views of the final revision from route-f2 pass the
-view check, with LEF pins and size equal to those of the base. All other
+netlist and SPEF. The views of the final revision from release-3 pass the
+view check, with LEF pins and size equal to those of the base. The antenna
+areas of eight pins differ between the revisions. All other
 figures in these notes are those of the base revision.

@@ -64,6 +64,10 @@ release-2   sign-off    +0.190    0.000      +0.061     0           0        1,0
 release-2   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run, --release: PASS
 fast-1      reading     -0.592    -9.674     not run    not routed  not run  949,897         base placement at 6.666 ns, 57 failing
 fast-1      reading     -0.416    -10.664    not run    ·           not run  1,063,061       route-7's database at 6.666 ns, 84 failing
+repro-1     stages      ·         ·          ·          ·           ·        ·               base diverges at the stitch stage's mirroring
+release-3   sign-off    +0.198    0.000      +0.060     0           0        1,063,061       release 1.1, base: PASS, 3 flops mirrored
+release-3   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run: PASS, same DEF
+fast-2      bench       ·         ·          ·          ·           ·        ·               speed grade RTL: 11 of 11 runs at 6.666 ns
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -84,7 +88,10 @@ run ``release-1.rst`` rebuilt both revisions from a clean checkout with
 Run ``release-2.rst`` repeated it on the scripts of the release and gave
 the same databases and figures again. Run ``fast-1.rst`` timed the placed
 and routed databases of the base, unchanged, at the 6.666 ns period of the
-150 MHz speed grade.
+150 MHz speed grade, and ``fast-2.rst`` ran the locked bench on the speed
+grade's RTL patch. Run ``repro-1.rst`` found the first stage at which a
+rebuild of the base can diverge, and ``release-3.rst`` is release 1.1,
+built and signed off from a clean checkout with its stage hashes.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the

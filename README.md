@@ -16,16 +16,19 @@ record). Both revisions have the same outline, pins and power grid.
 The picture shows the routed final revision (route-f2). The base revision
 has the same outline, SRAM placements, pins and grid (`runs/layout.png`).
 
-**Status.** Release 1.0 contains both revisions, each signed off. One run
-of `make -j 2 signoff RELEASE=1` from a fresh clone of commit 4c95d58, with
-an empty `build/`, rebuilt both levels from the RTL to the GDS (run
-release-2, 82 minutes). The sign-off command with its release bars gave
-`SIGNOFF PASS tsa: 30 passed` and `SIGNOFF PASS tsa_final: 31 passed`, and
-all 13 checks of the project passed. The run ended with `make signoff: ALL
-PASSED`. Its databases are the same as those of release-1 (commit a8874a6)
-and of route-7 and route-f2 (equal DEF and netlist), which the complete
-runs signoff-5 and signoff-f2 judged before with the extra DRC rules as
-well.
+**Status.** Release 1.1 contains both revisions, each signed off, with
+hand-off views that the chip can use as delivered. `make -j 2 signoff
+RELEASE=1` from a fresh clone with an empty `build/` rebuilt both levels
+from the RTL to the GDS in 61 minutes (run release-3). Its sign-off, run
+again on those databases at commit 911d44e, gave `SIGNOFF PASS tsa: 30
+passed` and `SIGNOFF PASS tsa_final: 31 passed` with the release bars, and
+all 15 checks of the project passed, the readback of the views among them
+(`make signoff: ALL PASSED`). An earlier pass of the same run failed the
+view check once on a model session that lost 21 arcs, which commit
+911d44e made robust (runs/release-3.rst). The final revision's databases
+are those of release 1.0. The base's differ in three mirrored flops from
+the stitch stage on (runs/repro-1.rst), and its figures moved by less than
+0.01 ns.
 
 **RTL freeze.** The base RTL is frozen at commit 2eecdab. After synthesis
 and scan replacement its netlist has 925,351.3 um² of standard cells. That
@@ -39,32 +42,32 @@ ceiling of 56%.
 
 The targets and results of both revisions are listed below. Each figure
 names the run it comes from, and the runs are recorded in `runs/`. Unless
-another run is named, the figures come from release-2 at commit 4c95d58
-(base RTL frozen at 2eecdab, final patch unchanged since 1f977f2). That run
-gave the same figures as release-1, signoff-5 (route-7) and signoff-f2
+another run is named, the figures come from release-3 (release 1.1, base
+RTL frozen at 2eecdab, final patch unchanged since 1f977f2). The final
+revision's figures equal those of release-1, release-2 and signoff-f2
 (route-f2). Timing is with extracted parasitics and 5% OCV, at the slow
 (max RC) and fast (min RC) corners of the sign-off command.
 
 | Target                                | Specification                     | Base `tsa`                                               | Final `tsa_final`                                         |
 |---------------------------------------|-----------------------------------|----------------------------------------------------------|-----------------------------------------------------------|
-| Setup, every corner, both modes       | 0 ns or more                      | +0.190 ns (func, slow), release-2                        | +0.131 ns (func, slow), release-2                         |
-| Hold, every corner, both modes        | 0 ns or more                      | +0.061 ns (func, fast), release-2                        | +0.024 ns (func, fast), release-2                         |
-| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns                 | as specified, release-2                                  | as specified, release-2                                   |
-| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns                    | met, release-2                                           | met, release-2                                            |
-| Running-maximum compare slack         | met at sign-off                   | +2.616 ns routed, release-2 (+2.784 placed, place-6)     | +1.064 ns routed, release-2 (+1.316 placed, place-f1)     |
-| Spectrum interval (throughput)        | at most 256 cycles                | 256 cycles, release-2 bench                              | 256 cycles, release-2 bench                               |
-| Last bin to NCO running               | at most 21 cycles                 | 20 cycles, RTL assertion                                 | 20 cycles, RTL assertion                                  |
-| Utilization (plan's measure)          | 52% at freeze, final at most 56%  | 51.98%, place-6 and release-2                            | 54.33%, place-f1 and release-2                            |
-| Outline                               | exactly 3:2, fixed at freeze      | 1803.06 x 1202.04 um, release-2 goal                     | the base's, release-2 goal and `[frozen]`                 |
-| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, release-2                            | 47,427 logic cells, release-2                             |
-| Static IR drop                        | 3% per rail                       | 0.29% (3.5 mV), release-2                                | 0.34% (4.1 mV), release-2                                 |
-| Power, workload                       | ·                                 | 145.6 mW, release-2                                      | 148.9 mW, release-2                                       |
-| Slew, capacitance, fanout             | Liberty limits                    | no pin over its limit, release-2                         | no pin over its limit, release-2                          |
-| DRC, LVS                              | clean                             | 0 markers, LVS clean, release-2 (extra rules: signoff-5) | 0 markers, LVS clean, release-2 (extra rules: signoff-f2) |
-| Coverage, lines and branches          | 90%                               | 99.6%, 99.3%, release-2                                  | 99.6%, 99.4%, release-2                                   |
-| Mutants, all and control              | 85%, 70%                          | 100%, 95%, release-2                                     | 96.7%, 90%, release-2                                     |
-| Scan shift, every chain               | pattern through each chain        | 9 chains, 9,341 flops, release-2                         | 9 chains, 9,655 flops, release-2                          |
-| No unknown control output after reset | none                              | none, netlist and RTL, release-2                         | none, netlist and RTL, release-2                          |
+| Setup, every corner, both modes       | 0 ns or more                      | +0.198 ns (func, slow), release-3                        | +0.131 ns (func, slow), release-3                         |
+| Hold, every corner, both modes        | 0 ns or more                      | +0.060 ns (func, fast), release-3                        | +0.024 ns (func, fast), release-3                         |
+| clk_core, clk_ddc                     | 7.272 ns, 12.5 ns                 | as specified, release-3                                  | as specified, release-3                                   |
+| Port budgets (s_axis, m_axis)         | 5.0 ns, 3.6 ns                    | met, release-3                                           | met, release-3                                            |
+| Running-maximum compare slack         | met at sign-off                   | +2.626 ns routed, release-3 (+2.784 placed, place-6)     | +1.064 ns routed, release-3 (+1.316 placed, place-f1)     |
+| Spectrum interval (throughput)        | at most 256 cycles                | 256 cycles, release-3 bench                              | 256 cycles, release-3 bench                               |
+| Last bin to NCO running               | at most 21 cycles                 | 21 (cycles 0 to 20) in every bench run, design review FG-1 | RTL assertion, which would pass one cycle more (FG-1)   |
+| Utilization (plan's measure)          | 52% at freeze, final at most 56%  | 51.98%, place-6 and release-3                            | 54.33%, place-f1 and release-3                            |
+| Outline                               | exactly 3:2, fixed at freeze      | 1803.06 x 1202.04 um, release-3 goal                     | the base's, release-3 goal and `[frozen]`                 |
+| Planned size, corrected               | about 45,000 / 47,400 logic cells | 44,581 logic cells, release-3                            | 47,427 logic cells, release-3                             |
+| Static IR drop                        | 3% per rail                       | 0.29% (3.5 mV), release-3                                | 0.34% (4.1 mV), release-3                                 |
+| Power, workload                       | ·                                 | 145.6 mW, release-3                                      | 148.9 mW, release-3                                       |
+| Slew, capacitance, fanout             | Liberty limits                    | no pin over its limit, release-3                         | no pin over its limit, release-3                          |
+| DRC, LVS                              | clean                             | 0 markers, LVS clean, release-3 (extra rules: release-3) | 0 markers, LVS clean, release-3 (extra rules: signoff-f2) |
+| Coverage, lines and branches          | 90%                               | 99.6%, 99.3%, release-3                                  | 99.6%, 99.4%, release-3                                   |
+| Mutants, all and control              | 85%, 70%                          | 100%, 95%, release-3                                     | 96.7%, 90%, release-3                                     |
+| Scan shift, every chain               | pattern through each chain        | 9 chains, 9,341 flops, release-3                         | 9 chains, 9,655 flops, release-3                          |
+| No unknown control output after reset | none                              | none, netlist and RTL, release-3                         | none, netlist and RTL, release-3                          |
 
 The planned size of 31,000 cells (33,500 for the final revision) was an
 estimate. The specification corrects it to about 45,000 logic cells (47,400
@@ -91,35 +94,49 @@ The boundary comparison is the `[frozen]` check of the sign-off command in
 `signoff/tsa_final.toml`. It starts at the final database of the base and
 keeps the pins, their order along each edge, the outline and the TopMetal1
 layer (the stripes of the grid and the supply pins). It passed 4 of 4 items
-in signoff-f2 and again in release-1 and release-2. Some supply wiring
+in signoff-f2 and again in release-1, release-2 and release-3. Some supply wiring
 cannot be told from signal wiring by `[frozen]` (the Metal5 straps over the
 SRAM rows, the via stacks and the Metal1 rails). That wiring is compared by
 `make check-grid`, which found every supply shape and pin of route-f2 as in
-route-7 (21 items, again in release-1 and release-2). The check fails on a
+route-7 (21 items, again in release-1 to release-3). The check fails on a
 moved SRAM strap. The LEF pins and size of the final revision equal those
-of the base
-(`make check-views-boundary`).
+of the base (`make check-views-boundary`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It delivers both revisions, whose
+Release 1.1 is the commit tagged `v1.1`. It delivers both revisions, whose
 hand-off views are written by `make views` and `make final-views` from the
-final database of each (GDS, LEF, Liberty and SPEF at the slow, typical and
-fast corners, the gate netlist, and the SDC of both modes). The views are
-build results and are not committed. `doc/integration.rst` describes them
-for the chip, with the pins, supplies, clocks, resets, port budgets, scan
-chains and the difference between the two revisions.
+final database of each. They hold GDS, LEF with antenna areas, the gate
+netlist with and without supply ports, SPEF at three corners, the SDC of
+both modes, and Liberty models of both modes at the slow, typical and fast
+corners. Each model has a late and an early file, carries the sign-off
+derates, and names `VDD` and `VSS` as supply pins. The views are build
+results and are not committed. `doc/integration.rst` describes them for
+the chip, with the pins, supplies, clocks, resets, port budgets, scan
+chains and the difference between the two revisions. Release 1.1 changed
+the following from release 1.0.
 
-The release was signed off by run release-2, made at commit 4c95d58 from a
-clean checkout (`runs/release-2.rst`). The commits between 4c95d58 and
-`v1.0` add the target `check-fine-second` to the test suite, which `make
-signoff` does not run, and update the README and the records. Release-2
-repeated run release-1, which was made at commit a8874a6 before the comment
-pass over the scripts (`runs/release-1.rst`), and gave the same databases
-and figures. The commits between a8874a6 and 4c95d58 change comments in
-the scripts, add the must-fail case `peak_open` to `make check-mutant98`
-and update the records. In `rtl/`, `tb/`, `eco/`, `flow/`, `constraints/`,
-`signoff/` and `design.json` they change comment lines only.
+- The Liberty models are written by `flow/model.tcl` and `flow/liberty.py`
+  from the block's own derated timing in place of `write_timing_model`,
+  with early and late arcs, supply pins and a shift-mode model. The chip
+  needs no margin of its own for the block (integration notes, 4.2).
+- `flow/lef_antenna.py` adds the antenna areas to the LEF pins, and
+  `flow/netlist_pg.tcl` writes the supply-aware netlist.
+- The view checks read every new item back, a wrapper that times the macro
+  between registers among them, and each has a bad case that must fail.
+- The stitch stage stops on a constraint that names nothing. The extraction
+  settings of the sign-off corners and the cut resistances are set in one
+  file (`flow/extraction.tcl`), and the unused `picture_width` is gone.
+- Each stage's netlist and DEF hashes are written into the build and
+  compared with a recorded run (`make stage-hashes`, `runs/stages/`).
+
+The release was signed off by run release-3 (`runs/release-3.rst`), whose
+last pass ran at commit 911d44e. The commits after 911d44e change the
+README, the integration notes and the records only.
+
+Release 1.0 (tag `v1.0`) was signed off by run release-2 at commit 4c95d58
+(`runs/release-2.rst`), which repeated run release-1 at commit a8874a6 with
+the same databases and figures.
 
 ## What is open
 
@@ -139,23 +156,46 @@ a miss. The points below are open or rest on less than a check.
   (base) and 287 of 30,080 (final) on random cycles. The final configuration
   also lists `u_peak.rank_valid[0]`, which synthesis keeps as the constant
   1, under `[[retimed]]` (runs/signoff-f1.rst).
-- The Liberty views leave out the 5% OCV derates, which
-  `write_timing_model` does not carry. The integration notes give the
-  margins the chip must add.
+- The Liberty models are written by the project's own scripts from the
+  block's timing (`flow/model.tcl`, `flow/liberty.py`). They read at most
+  20 ps below the block's own port slack, and never above it beyond
+  rounding, in the readback of every corner and mode. `test_mode` has no
+  arc in either mode, because both modes hold it constant, so a change of
+  `test_mode` is not timed by the models. The reset arcs hold only for a
+  chip clock with the block's period and uncertainty (integration notes,
+  section 4.2).
+- In one of the twelve model sessions of release-3's second pass, OpenSTA's
+  path search found no path from the resets and scan inputs, and the
+  readback failed on the 21 missing arcs. The same session run again found
+  them all. The cause in the tool is not known. The model writer now adds
+  the arcs of `write_timing_model` to those of its search and falls back
+  to the port's own slack, and the readback still fails on a missing arc.
+- The LEF pins carry gate and diffusion areas but no partial metal area,
+  so the chip's antenna check does not see the block's own wiring on the
+  port nets, which the block's antenna check covers.
+- A rebuild repeats the databases of a recorded run only with the same
+  scripts and tool build. The mirroring step of the stitch stage decides a
+  few ties by the memory layout of the session, which a change to a script
+  that the stage reads can move (runs/repro-1.rst). `make stage-hashes`
+  names the first stage that departs from a recorded run.
+- The handoff assertion of the base RTL would also pass a handoff one cycle
+  longer than the limit (design review, FG-1). The bench runs show
+  `nco_start` in cycle 20 of the step table every time, which is the limit.
 - The repair stage of the final revision can only resize cells and swap
   pins on the routed database, because buffering there stopped on the
   router's data (RSZ-0074) or crashed. The setup margin of 0.15 ns at the
   tree stage covers the remaining estimate error (runs/route-f1.rst).
 - A release run leaves the kit's extra DRC rules out above 10,000 cells, so
-  release-1 and release-2 ran the main deck only. The extra rules ran on
-  the same databases in signoff-5 and signoff-f2 and found no marker.
-- The comment pass over the scripts found points in the code that were
-  left as they are, so that the code stays that of both release runs. The
-  stitch stage reads the functional constraints without the check for
-  names that match nothing, which the other stages make. The capacitance
-  scales of the sign-off corners are set in three scripts, and the cut
-  resistances are read from the technology LEF in two. The setting
-  `picture_width` is not used.
+  release-1 to release-3 ran the main deck only. The extra rules ran on
+  the final revision's databases in signoff-f2 and on the base's release
+  1.1 database in a run of the command's DRC alone (release-3), and found
+  no marker.
+- The 150 MHz speed grade (`tsa_fast`) is not built. Its first timing
+  reading (runs/fast-1.rst), its plan (`doc/speed_grade.rst`) and the review
+  of that plan (design review, FG-1 to FG-4) are in the repository, and its
+  locked limits are in `signoff/tsa_fast.limits.toml`. It has no
+  configuration of its own yet, so `make signoff` and CI cover the base and
+  final revisions only.
 
 ## Checks beside the sign-off command
 
@@ -172,16 +212,15 @@ judge, as listed below.
 | Constraints on the placed design        | `check-flow`, `final-ci-flow`           | a constraint that names nothing                  |
 | Stitching guards                        | `check-stitch`                          | a chain ending on a first stage, a flop left out |
 | Supply wiring against the base          | `check-grid`                            | a moved SRAM strap                               |
-| Hand-off views read back                | `check-views`, `check-views-boundary`   | a pin on the wrong edge, a missing hold arc      |
+| Hand-off views read back                | `check-views`, `check-views-boundary`   | a pin on the wrong edge, a pin without antenna area, a cell with VDD open, a missing hold arc, a missing early arc, VDD as a signal pin, models without the derates |
+| Stage hashes against a recorded run     | `stage-hashes`, `final-stage-hashes`    | a missing stage or an unparsed line              |
 | Surviving mutants proved invisible      | `check-mutant98`, `check-final-mutants` | a visible mutant in the miter                    |
 | Held fine record meets no second peak   | `check-fine-second`                     | a fine record waiting for a free FIFO head       |
 
-At the SRAM edges the command's antenna check reads the SRAM abstract, which
-carries no antenna gate area, so nets into the SRAM inputs are not judged
-against the antenna ratio by any check. The flow places a diode at every
-SRAM input and at every gate that an SRAM output drives (1,096 in route-7).
-According to the notes of the command, its DRC treats each SRAM as a black
-box and does not check density.
+The SRAM's LEF gives the antenna areas of its pins, and the flow also
+places a diode at every SRAM input and at every gate that an SRAM output
+drives (1,096 in route-7). According to the notes of the command, its DRC
+treats each SRAM as a black box and does not check density.
 
 ## Layout of the repository
 
@@ -218,7 +257,8 @@ make final-place     # final: the patched copy through placement in the base out
 make final-gds       # final: the back end, the repair stage and the GDS
 make views           # base hand-off views; make final-views for the final revision
 make signoff         # both levels to GDS, the sign-off runs and every own check
-make -j 2 signoff RELEASE=1   # the same with the command's release bars (release 1.0)
+make -j 2 signoff RELEASE=1   # the same with the command's release bars (release 1.1)
+make stage-hashes    # each base stage's netlist and DEF hashes against release-3
 ```
 
 `make test` runs the model checks and the vector currency, applies the
@@ -226,13 +266,16 @@ patch, then runs side by side as separate processes: each level's lock,
 design, bench and coverage, each level's mutants (one at a time within a
 process), both flows through placement with their checks and `signoff run
 --early`, the four-state check and the formal checks. On a clean clone
-(commit 90d90a8, empty HOME), `.ci/run` gave "11 passed, 0 failed" in 18
-min 54 s. An earlier clean-clone run once failed the mutant check when the
+(commit 6de4781, empty HOME), `.ci/run` gave "11 passed, 0 failed" in 12
+min 16 s, beside the release-3 build. An earlier clean-clone run once failed the mutant check when the
 parallel runner of the command could not start a bench script ("Text file
 busy"). Its output was not kept, so the cause is not known. Since then two
 parallel mutant runs have passed (runs/signoff-5.rst), and CI keeps one
 mutant at a time within the process of each level.
 
 Build results go to `build/`, which is not part of the repository. From a
-clean checkout, `make -j 2 signoff RELEASE=1` took 82 minutes on 15 cores
-(release-2) and 112 minutes in release-1.
+clean checkout, `make -j 2 signoff RELEASE=1` took 61 minutes on 15 cores
+in release-3, 82 in release-2 and 112 in release-1. The speed grade's own
+files (`eco/tsa_fast.patch`, `eco/design_fast.py`, `tests/run_bench.py`,
+`tests/check_formatter_skid.sh`) are not yet run by make or CI
+(runs/fast-2.rst).
