@@ -479,6 +479,101 @@ check-fine-second: eco
 	    || { tail $(FINE_SECOND)/head_wait.log; exit 1; }
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The 150 MHz speed grade is the base RTL with eco/tsa_fast.patch, applied
+# to a copy. Synthesis runs the base script at the grade's clock target, and
+# scan replacement, floorplan and grid are the base scripts, so the outline,
+# pins and grid are the base's. Placement runs the base script with the
+# grade's settings and constraints (fast/flow/stage.tcl).
+FAST         ?= build/tsa_fast
+FAST_SRC     := $(FAST)/src
+FAST_JSON    := $(FAST)/design.json
+FAST_LOGS    := $(FAST)/logs
+FAST_PATCH   ?= eco/tsa_fast.patch
+FAST_SDC     := constraints/tsa_fast_func.sdc constraints/tsa_fast_func_scan.sdc constraints/tsa_fast_shift.sdc
+FAST_OVERLAY := fast/flow/stage.tcl fast/flow/settings.tcl $(FAST_SDC)
+FAST_RUN     := env RUN_DIR=$(FAST) DESIGN_JSON=$(FAST_JSON)
+
+.PHONY: fast-eco fast-synth fast-place fast-ci-flow fast-formal
+
+fast-eco:   $(FAST_JSON)
+fast-synth: $(FAST)/1_synth.v
+fast-place: $(FAST)/5_place.odb
+
+$(FAST)/%.digest: $$(INPUTS_fast_$$*) FORCE
+	@mkdir -p $(FAST_LOGS)
+	@sha256sum $(INPUTS_fast_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define fast_stage
+	@echo "== fast $(1)"
+	@$(2) > $(FAST_LOGS)/$(1).log 2>&1 || { tail -30 $(FAST_LOGS)/$(1).log; exit 1; }
+endef
+
+# The patch may change the RTL only, since the bench and its vectors are the
+# base's, and it must apply exactly. A patch that names another file, or an
+# offset or fuzz, stops the build.
+INPUTS_fast_eco := $(RTL) tb/tsa_tb.sv design.json $(FAST_PATCH) eco/design_fast.py
+
+$(FAST_JSON): $(FAST)/eco.digest
+	@echo "== fast eco patch"
+	@if grep '^+++ ' $(FAST_PATCH) | grep -vE '^\+\+\+ b/rtl/[A-Za-z0-9_]+\.sv'; then \
+	    echo "$(FAST_PATCH) changes a file outside rtl/"; exit 1; \
+	fi
+	@rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
+	@cp -r rtl tb $(FAST_SRC)/
+	@patch -d $(FAST_SRC) -p1 -F0 --no-backup-if-mismatch < $(FAST_PATCH) \
+	    > $(FAST_LOGS)/patch.log 2>&1 || { cat $(FAST_LOGS)/patch.log; exit 1; }
+	@if grep -qiE "offset|fuzz" $(FAST_LOGS)/patch.log; then \
+	    cat $(FAST_LOGS)/patch.log; echo "$(FAST_PATCH) does not apply exactly"; exit 1; \
+	fi
+	@cmp -s tb/tsa_tb.sv $(FAST_SRC)/tb/tsa_tb.sv || { echo "$(FAST_PATCH) changed the bench"; exit 1; }
+	@python3 eco/design_fast.py $(FAST_SRC) > $@.new && mv $@.new $@
+
+FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL))
+$(FAST_RTL): $(FAST_JSON)
+
+INPUTS_fast_synth     := $(FAST_RTL) flow/config.tcl flow/synth.tcl fast/flow/stage.tcl fast/flow/settings.tcl
+INPUTS_fast_scan      := $(FAST)/1_synth.v flow/config.tcl flow/scan.tcl
+INPUTS_fast_floorplan := $(FAST)/2_scan.odb flow/config.tcl flow/floorplan.tcl
+INPUTS_fast_grid      := $(FAST)/3_floorplan.odb flow/config.tcl flow/grid.tcl
+INPUTS_fast_place     := $(FAST)/4_grid.odb flow/config.tcl flow/place.tcl $(FAST_OVERLAY)
+
+$(FAST)/1_synth.v: $(FAST)/synth.digest
+	$(call fast_stage,1_synth,$(FAST_RUN) STAGE_SCRIPT=flow/synth.tcl $(YOSYS) -c fast/flow/stage.tcl)
+
+$(FAST)/2_scan.odb: $(FAST)/scan.digest
+	$(call fast_stage,2_scan,$(FAST_RUN) $(OPENROAD) flow/scan.tcl)
+
+$(FAST)/3_floorplan.odb: $(FAST)/floorplan.digest
+	$(call fast_stage,3_floorplan,$(FAST_RUN) $(OPENROAD) flow/floorplan.tcl)
+
+$(FAST)/4_grid.odb: $(FAST)/grid.digest
+	$(call fast_stage,4_grid,$(FAST_RUN) $(OPENROAD) flow/grid.tcl)
+
+$(FAST)/5_place.odb: $(FAST)/place.digest
+	$(call fast_stage,5_place,$(FAST_RUN) STAGE_SCRIPT=flow/place.tcl $(OPENROAD) fast/flow/stage.tcl)
+	@cat $(FAST)/reports/place.rpt
+
+# Both modes' constraints and the floorplan check on the grade's placement,
+# the placed timing at 6.666 ns, then the early sign-off run.
+fast-ci-flow: $(FAST)/5_place.odb
+	$(call fast_stage,check_func,$(FAST_RUN) MODE=func STAGE_SCRIPT=flow/check.tcl $(OPENROAD) fast/flow/stage.tcl)
+	$(call fast_stage,check_shift,$(FAST_RUN) MODE=shift STAGE_SCRIPT=flow/check.tcl $(OPENROAD) fast/flow/stage.tcl)
+	$(FAST_RUN) STAGE_SCRIPT=tests/check_floorplan.tcl $(OPENROAD) fast/flow/stage.tcl
+	$(call fast_stage,read_timing,env FAST_CASE=placed FAST_DB=$(FAST)/5_place.odb FAST_DIR=$(FAST)/placed \
+	    $(OPENROAD) fast/read_timing.tcl)
+	python3 fast/group_endpoints.py $(FAST)/placed/failing.tsv
+	$(SIGNOFF) run signoff/tsa_fast.toml --early $(FAST)/5_place.odb --out build/signoff/tsa_fast.early
+
+# The formatter's skid buffer proof on the patched copy, with its must-fail
+# port fault.
+fast-formal: fast-eco
+	bash tests/check_formatter_skid.sh $(FAST_SRC)/rtl $(FORMAL)/fast
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 

@@ -23,6 +23,7 @@ if len(clocks) != 1:
     raise SystemExit("design_fast.py: design.json must name clk_core once")
 clocks[0]["period_ns"] = PERIOD_NS
 clocks[0]["target_ns"] = PERIOD_NS
+design["flow"]["sdc"] = ["constraints/tsa_fast_func.sdc"]
 
 missing = [name for name in design["files"] + design["bench"]["files"] if not (ROOT / name).is_file()]
 if missing:
