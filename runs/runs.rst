@@ -64,6 +64,7 @@ release-2   sign-off    +0.190    0.000      +0.061     0           0        1,0
 release-2   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run, --release: PASS
 fast-1      reading     -0.592    -9.674     not run    not routed  not run  949,897         base placement at 6.666 ns, 57 failing
 fast-1      reading     -0.416    -10.664    not run    ·           not run  1,063,061       route-7's database at 6.666 ns, 84 failing
+fast-3      placement   +0.068    0.000      -0.201     not routed  not run  962,093         speed grade placed at 6.666 ns, 0 failing
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -84,7 +85,8 @@ run ``release-1.rst`` rebuilt both revisions from a clean checkout with
 Run ``release-2.rst`` repeated it on the scripts of the release and gave
 the same databases and figures again. Run ``fast-1.rst`` timed the placed
 and routed databases of the base, unchanged, at the 6.666 ns period of the
-150 MHz speed grade.
+150 MHz speed grade, and ``fast-3.rst`` placed the speed grade's patched
+copy with its own constraints in the base's outline.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the
