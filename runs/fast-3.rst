@@ -128,7 +128,10 @@ The verdict line of the early run was::
 
 Synthesis gave 44,822 logic cells and 821,653.9 um², the figures of fast-2
 at 7,272 ps. The flow maps with ``abc_area.script``, which has no delay
-target in it, so the target of 6,666 ps does not change the netlist. Scan
+target in it, so the target of 6,666 ps does not change the netlist. A
+synthesis of the same copy at 7,272 ps into a scratch folder gave the same
+``1_synth.v`` (SHA-256 5d8abcfafdf2f2a7...). A second ``make fast-place``
+rebuilt nothing. Scan
 replacement removed 2,561 buffers, added 1,242 shared tie cells and left
 941,416.0 um² with 9,593 scan flops. The floorplan check reports::
 
