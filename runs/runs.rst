@@ -68,6 +68,7 @@ repro-1     stages      ·         ·          ·          ·           ·      
 release-3   sign-off    +0.198    0.000      +0.060     0           0        1,063,061       release 1.1, base: PASS, 3 flops mirrored
 release-3   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run: PASS, same DEF
 fast-2      bench       ·         ·          ·          ·           ·        ·               speed grade RTL: 11 of 11 runs at 6.666 ns
+fast-3      placement   +0.068    0.000      -0.201     not routed  not run  962,093         speed grade placed at 6.666 ns, 0 failing
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -88,10 +89,12 @@ run ``release-1.rst`` rebuilt both revisions from a clean checkout with
 Run ``release-2.rst`` repeated it on the scripts of the release and gave
 the same databases and figures again. Run ``fast-1.rst`` timed the placed
 and routed databases of the base, unchanged, at the 6.666 ns period of the
-150 MHz speed grade, and ``fast-2.rst`` ran the locked bench on the speed
-grade's RTL patch. Run ``repro-1.rst`` found the first stage at which a
-rebuild of the base can diverge, and ``release-3.rst`` is release 1.1,
-built and signed off from a clean checkout with its stage hashes.
+150 MHz speed grade, ``fast-2.rst`` ran the locked bench on the speed
+grade's RTL patch, and ``fast-3.rst`` placed the patched copy with its own
+constraints in the base's outline. Run ``repro-1.rst`` found the first
+stage at which a rebuild of the base can diverge, and ``release-3.rst`` is
+release 1.1, built and signed off from a clean checkout with its stage
+hashes.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the
