@@ -273,8 +273,8 @@ patch, then runs side by side as separate processes: each level's lock,
 design, bench and coverage, each level's mutants (one at a time within a
 process), both flows through placement with their checks and `signoff run
 --early`, the four-state check and the formal checks. On a clean clone
-(commit 6de4781, empty HOME), `.ci/run` gave "11 passed, 0 failed" in 12
-min 16 s, beside the release-3 build. An earlier clean-clone run once failed the mutant check when the
+(commit f58f1da, empty HOME), `.ci/run` gave "11 passed, 0 failed" in 10
+min 53 s, and at 6de4781 in 12 min 16 s beside the release-3 build. An earlier clean-clone run once failed the mutant check when the
 parallel runner of the command could not start a bench script ("Text file
 busy"). Its output was not kept, so the cause is not known. Since then two
 parallel mutant runs have passed (runs/signoff-5.rst), and CI keeps one
