@@ -34,7 +34,7 @@ times on the same databases.
 ===========  ==========  ==================  ====================================================
 Pass         Commit      Time (UTC)          Result
 ===========  ==========  ==================  ====================================================
-1 (build)    2ba8442     16:00:31-17:01:54   ALL PASSED; ``lock`` not applicable, no lock folder
+1 (build)    2ba8442     16:00:31-17:01:54   ALL PASSED; ``lock`` not applicable, nothing to compare
 2            e25a24c     17:05:21-17:25:26   both levels SIGNOFF PASS; views check of the final
                                              revision failed on 21 missing model arcs
 3            911d44e     17:40:09-18:02:53   ALL PASSED, both levels SIGNOFF PASS, lock passed
@@ -48,8 +48,9 @@ Pass 3 is the release's sign-off. It ended with these lines:
    level_tsa_final: SIGNOFF PASS tsa_final: 31 passed; not applicable: rebuilt, levels, faults
    make signoff: ALL PASSED, both levels SIGNOFF PASS and 15 own checks
 
-In pass 1 the sign-off command had no ``../shared/lock`` beside the clone,
-so its ``lock`` check was not applicable. In pass 2 one of the twelve model
+In pass 1 the sign-off command found no locked files to compare beside the
+clone, so its ``lock`` check was not applicable. They were in place for
+passes 2 and 3. In pass 2 one of the twelve model
 sessions (final revision, typical corner, functional mode) found no path
 from ``rst_core_n``, ``rst_ddc_n`` and ``scan_in``, so its models lacked 21
 arcs, and ``tests/check_models.py`` failed on them (``arcs_func_typ``). The
