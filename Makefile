@@ -573,6 +573,58 @@ fast-ci-flow: $(FAST)/5_place.odb
 fast-formal: fast-eco
 	bash tests/check_formatter_skid.sh $(FAST_SRC)/rtl $(FORMAL)/fast
 
+# Back end as the final revision's, with the grade's settings and
+# constraints. The repair stage reads eco/flow/settings.tcl itself, so the
+# grade's settings are read once more after it (ECO_SETTINGS).
+.PHONY: fast-stitch fast-cts fast-route fast-finish fast-repair fast-gds fast-picture
+
+fast-stitch: $(FAST)/5_1_stitch.odb
+fast-cts:    $(FAST)/5_3_hold.odb
+fast-route:  $(FAST)/5_4_route.odb
+fast-finish: $(FAST)/6_final.odb
+fast-repair: $(FAST)/6_1_eco.odb
+fast-gds:    $(FAST)/6_1_eco.gds
+
+FAST_REPAIR := eco/flow/repair.tcl eco/flow/extract.tcl eco/flow/settings.tcl flow/extraction.tcl
+
+INPUTS_fast_stitch := $(FAST)/5_place.odb $(BACKEND) flow/stitch.tcl $(FAST_OVERLAY)
+INPUTS_fast_cts    := $(FAST)/5_1_stitch.odb $(BACKEND) flow/cts.tcl $(FAST_OVERLAY)
+INPUTS_fast_hold   := $(FAST)/5_2_cts.odb $(BACKEND) flow/hold.tcl $(FAST_OVERLAY)
+INPUTS_fast_route  := $(FAST)/5_3_hold.odb $(BACKEND) flow/route.tcl $(FAST_OVERLAY)
+INPUTS_fast_finish := $(FAST)/5_4_route.odb $(BACKEND) flow/finish.tcl $(FAST_OVERLAY)
+INPUTS_fast_repair := $(FAST)/6_final.odb $(BACKEND) $(FAST_REPAIR) $(FAST_OVERLAY)
+INPUTS_fast_gds    := $(FAST)/6_1_eco.odb flow/gds.py
+
+$(FAST)/5_1_stitch.odb: $(FAST)/stitch.digest
+	$(call fast_stage,5_1_stitch,$(FAST_RUN) STAGE_SCRIPT=flow/stitch.tcl $(OPENROAD) fast/flow/stage.tcl)
+
+$(FAST)/5_2_cts.odb: $(FAST)/cts.digest
+	$(call fast_stage,5_2_cts,$(FAST_RUN) STAGE_SCRIPT=flow/cts.tcl $(OPENROAD) fast/flow/stage.tcl)
+	@cat $(FAST)/reports/cts.rpt
+
+$(FAST)/5_3_hold.odb: $(FAST)/hold.digest
+	$(call fast_stage,5_3_hold,$(FAST_RUN) STAGE_SCRIPT=flow/hold.tcl $(OPENROAD) fast/flow/stage.tcl)
+	@cat $(FAST)/reports/hold.rpt
+
+$(FAST)/5_4_route.odb: $(FAST)/route.digest
+	$(call fast_stage,5_4_route,$(FAST_RUN) STAGE_SCRIPT=flow/route.tcl $(OPENROAD) fast/flow/stage.tcl)
+	@cat $(FAST)/reports/route.rpt
+
+$(FAST)/6_final.odb: $(FAST)/finish.digest
+	$(call fast_stage,6_finish,$(FAST_RUN) STAGE_SCRIPT=flow/finish.tcl $(OPENROAD) fast/flow/stage.tcl)
+	@cat $(FAST)/reports/final.rpt
+
+$(FAST)/6_1_eco.odb: $(FAST)/repair.digest
+	$(call fast_stage,6_1_repair,$(FAST_RUN) ECO_SETTINGS=fast/flow/settings.tcl \
+	    STAGE_SCRIPT=eco/flow/repair.tcl $(OPENROAD) fast/flow/stage.tcl)
+	@cat $(FAST)/reports/eco.rpt
+
+$(FAST)/6_1_eco.gds: $(FAST)/gds.digest
+	$(call fast_stage,6_gds,klayout -zz -r flow/gds.py -rd manifest=$(FAST)/6_1_eco.stream.json)
+
+fast-picture: $(FAST)/6_1_eco.gds
+	$(call fast_stage,6_picture,klayout -zz -r flow/picture.py -rd manifest=$(FAST)/6_1_eco.stream.json -rd image=runs/layout_fast.png)
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
