@@ -108,6 +108,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched in the layout"
 
+# Yosys maps the quarter-wave table to a ROM and moves the address register
+# (phase bits 13:8) into its read port as u_nco/direct. The lookup is then
+# registered behind phase + increment, and the sine and cosine registers
+# have no partner in the RTL to be proved against.
+[[retimed]]
+registers = ["u_fine.u_nco.phase[8]", "u_fine.u_nco.phase[9]", "u_fine.u_nco.phase[10]",
+             "u_fine.u_nco.phase[11]", "u_fine.u_nco.phase[12]", "u_fine.u_nco.phase[13]"]
+reason    = "synthesis moves the NCO table's address register into the ROM read port"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
