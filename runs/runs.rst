@@ -69,6 +69,9 @@ release-3   sign-off    +0.198    0.000      +0.060     0           0        1,0
 release-3   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run: PASS, same DEF
 fast-2      bench       ·         ·          ·          ·           ·        ·               speed grade RTL: 11 of 11 runs at 6.666 ns
 fast-3      placement   +0.068    0.000      -0.201     not routed  not run  962,093         speed grade placed at 6.666 ns, 0 failing
+fast-4      tree        +0.212    0.000      +0.095     not routed  not run  1,066,827       speed grade tree at 6.666 ns, margin kept
+fast-4      GDS         +0.213    0.000      +0.037     0           0        1,075,500       sign-off extraction, repair of one load
+fast-4      sign-off    +0.213    0.000      +0.037     0           0        1,075,544       30 passed, FAIL on record alone (no csv row)
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -91,7 +94,8 @@ the same databases and figures again. Run ``fast-1.rst`` timed the placed
 and routed databases of the base, unchanged, at the 6.666 ns period of the
 150 MHz speed grade, ``fast-2.rst`` ran the locked bench on the speed
 grade's RTL patch, and ``fast-3.rst`` placed the patched copy with its own
-constraints in the base's outline. Run ``repro-1.rst`` found the first
+constraints in the base's outline, and ``fast-4.rst`` took it through the
+back end and the sign-off run. Run ``repro-1.rst`` found the first
 stage at which a rebuild of the base can diverge, and ``release-3.rst`` is
 release 1.1, built and signed off from a clean checkout with its stage
 hashes.
