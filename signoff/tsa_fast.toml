@@ -14,10 +14,12 @@ design = "build/tsa_fast/design.json"
 run  = "build/tsa_fast"
 base = "build/tsa"
 
+# The back end ends with the repair stage on the sign-off extraction, as the
+# final revision's does.
 [files]
 synth = "$run/1_synth.v"
-odb   = "$run/6_final.odb"
-gds   = "$run/6_final.gds"
+odb   = "$run/6_1_eco.odb"
+gds   = "$run/6_1_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Boundary against the base revision
@@ -105,6 +107,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched in the layout"
+
+# Yosys maps the quarter-wave table to a ROM and moves the address register
+# (phase bits 13:8) into its read port as u_nco/direct. The lookup is then
+# registered behind phase + increment, and the sine and cosine registers
+# have no partner in the RTL to be proved against.
+[[retimed]]
+registers = ["u_fine.u_nco.phase[8]", "u_fine.u_nco.phase[9]", "u_fine.u_nco.phase[10]",
+             "u_fine.u_nco.phase[11]", "u_fine.u_nco.phase[12]", "u_fine.u_nco.phase[13]"]
+reason    = "synthesis moves the NCO table's address register into the ROM read port"
 
 # ----------------------------------------------------------------------------
 # Crossings
