@@ -349,14 +349,28 @@ The supply wiring was compared with the base's final database by
 ``make check-grid``, which gave 21 passed, 0 failed, and its moved-strap
 case failed as it must.
 
+5.4 Third run
+-------------
+
+A third full run, with the grade's rows committed, ran from 19:44 to
+20:09 with ``-j 8`` from the same work tree and build, without the release
+bars, and ended with::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tsa_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+Its mutant check passed 2 of 2 items with survivors 90 (the formatter's
+admission, ``admit_room`` for one entry stuck at 1) and 101 (``u_peak``
+``product_valid`` stuck at 1), which have no better test yet. Its RTL
+comparison rests 198 of 29,876 compare points on random cycles.
+
 6. Not Checked
 ==============
 
 The following was not run or not judged:
 
-- a full sign-off run after the grade's rows were recorded, so the speed
-  grade is not signed off, and the next full run must show the
-  ``record`` check passing
+- the release bars: the third run was made without ``--release``, and
+  not from a clean checkout, so the speed grade is not released
 - ``fast/read_timing.tcl`` in its routed case, which rewrites the base
   constraints at run time and adds the base's scan budgets of 1.8 ns, so
   the per-group figures above come from a scratch session on the grade's

@@ -72,6 +72,7 @@ fast-3      placement   +0.068    0.000      -0.201     not routed  not run  962
 fast-4      tree        +0.212    0.000      +0.095     not routed  not run  1,066,827       speed grade tree at 6.666 ns, margin kept
 fast-4      GDS         +0.213    0.000      +0.037     0           0        1,075,500       sign-off extraction, repair of one load
 fast-4      sign-off    +0.213    0.000      +0.037     0           0        1,075,544       30 passed, FAIL on record alone (no csv row)
+fast-4      sign-off    +0.213    0.000      +0.037     0           0        1,075,544       third run with the rows: SIGNOFF PASS
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,

@@ -190,19 +190,22 @@ a miss. The points below are open or rest on less than a check.
   the final revision's databases in signoff-f2 and on the base's release
   1.1 database in a run of the command's DRC alone (release-3), and found
   no marker.
-- The 150 MHz speed grade (`tsa_fast`) is built only through placement.
-  Its first timing reading (runs/fast-1.rst), its plan
-  (`doc/speed_grade.rst`) and the review of that plan (design review, FG-1
-  to FG-4) came first. The RTL patch `eco/tsa_fast.patch` passes the
-  eleven runs of the locked bench at 6.666 ns with its assertions, and the
-  formatter's record order is proved (runs/fast-2.rst). `make fast-place`
-  places the patched copy in the base's outline with its own constraints
-  (`constraints/tsa_fast_*.sdc`, `signoff/tsa_fast.toml`). It has no
-  failing endpoint at 6.666 ns at placement (WNS +0.068 ns, 52.88% by the
-  plan's measure, runs/fast-3.rst). The clock tree, routing and sign-off
-  of the speed grade are not run, and neither `make signoff` nor CI covers
-  it yet. The NCO's table read register that synthesis infers has +0.539 ns
-  at placement, and the demodulator +0.068 ns.
+- The 150 MHz speed grade (`tsa_fast`) is routed but not released. Its
+  first timing reading (runs/fast-1.rst), its plan (`doc/speed_grade.rst`)
+  and the review of that plan (design review, FG-1 to FG-4) came first. The
+  RTL patch `eco/tsa_fast.patch` passes the eleven runs of the locked bench
+  at 6.666 ns with its assertions, and the formatter's record order is
+  proved (runs/fast-2.rst). `make fast-place` to `make fast-gds` build it
+  in the base's outline with its own constraints (`constraints/tsa_fast_*.sdc`,
+  `signoff/tsa_fast.toml`). Routed, it has setup +0.213 ns and hold
+  +0.037 ns on the sign-off extraction, at 52.88% by the plan's measure
+  (runs/fast-4.rst). A full sign-off run on that build, without the release bars, gave
+  `SIGNOFF PASS tsa_fast: 31 passed`. It was not made from a clean
+  checkout. Its RTL comparison rests the NCO table
+  address under `[[retimed]]` on random runs, because synthesis moves that
+  register into the table's read port. Mutant survivors 90 (the formatter's
+  admission) and 101 have no better test yet. Neither `make signoff` nor CI
+  covers the speed grade, and its views and own checks were not run.
 
 ## Checks beside the sign-off command
 
