@@ -734,14 +734,15 @@ check-views-boundary:
 # Sign-off
 # ============================================================================
 
-# Both levels are built from the RTL to the GDS, and the sign-off command and
-# the project's checks run on each, ending with one line that says whether all
-# passed. The command's verdicts are the sign-off, and the checks cover what
-# it does not judge. RELEASE=1 applies the command's release bars, and
-# SIGNOFF_JOBS sets its parallel jobs for each level (6 by default). With
-# make -j 2 the two levels are built side by side, eight threads each.
+# The three levels (base, final revision and speed grade) are built from the
+# RTL to the GDS, and the sign-off command and the project's checks run on
+# each, ending with one line that says whether all passed. The command's
+# verdicts are the sign-off, and the checks cover what it does not judge.
+# RELEASE=1 applies the command's release bars, and SIGNOFF_JOBS sets its
+# parallel jobs for each level (4 by default). With make -j 2 two stages run
+# side by side, eight threads each.
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds $(FINAL)/6_1_eco.gds
+signoff: $(BUILD)/6_final.gds $(FINAL)/6_1_eco.gds $(FAST)/6_1_eco.gds
 	bash tests/run_signoff.sh
 
 # ============================================================================
