@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/config_backend.tcl
+source flow/views_constraints.tcl
 set run_dir $::env(RUN_DIR)
 set name    $::env(VIEWS_NAME)
 set corner  $::env(CORNER)
@@ -26,9 +27,7 @@ read_spef $views/${name}_$corner.spef
 # lose their driving cell, because the model's tables take the transition
 # at the pin, and their budgets count from the clock edge at the clock
 # port, because the model's arcs are referenced to that pin.
-set sources [dict create \
-    func  {constraints/tsa_func.sdc constraints/tsa_func_scan.sdc} \
-    shift {constraints/tsa_shift.sdc}]
+set sources [mode_constraints]
 set constraints ""
 foreach file [dict get $sources $mode] {
     set handle [open $file]

@@ -5,6 +5,7 @@
 source flow/config.tcl
 source flow/config_backend.tcl
 source flow/extraction.tcl
+source flow/views_constraints.tcl
 set run_dir $::env(RUN_DIR)
 set name    $::env(VIEWS_NAME)
 set corner  $::env(CORNER)
@@ -41,9 +42,7 @@ read_spef $views/${name}_$corner.spef
 # The project's constraints of the mode, as a run-time copy without a driving
 # cell on the clock ports. write_timing_model counts that cell into every
 # arc, and the chip drives the clock ports with its own tree.
-set sources [dict create \
-    func  {constraints/tsa_func.sdc constraints/tsa_func_scan.sdc} \
-    shift {constraints/tsa_shift.sdc}]
+set sources [mode_constraints]
 set constraints ""
 foreach file [dict get $sources $mode] {
     set handle [open $file]

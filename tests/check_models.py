@@ -27,10 +27,12 @@ CORNERS = {
     "typ":  ("sg13g2_stdcell_typ_1p20V_25C.lib",   f"{SRAM_MASTER}_typ_1p20V_25C.lib",   1.20),
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", f"{SRAM_MASTER}_fast_1p32V_m55C.lib", 1.32),
 }
+# The level's constraints, named by their stem as for the views
+CONSTRAINTS = os.environ.get("VIEWS_CONSTRAINTS", "tsa")
 MODES = {
-    "func":  {"sources": ["constraints/tsa_func.sdc", "constraints/tsa_func_scan.sdc"],
+    "func":  {"sources": [f"constraints/{CONSTRAINTS}_func.sdc", f"constraints/{CONSTRAINTS}_func_scan.sdc"],
               "constants": {"scan_en": 0, "test_mode": 0}},
-    "shift": {"sources": ["constraints/tsa_shift.sdc"],
+    "shift": {"sources": [f"constraints/{CONSTRAINTS}_shift.sdc"],
               "constants": {"test_mode": 1}, "freed": "scan_en"},
 }
 
