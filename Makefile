@@ -350,6 +350,15 @@ final-stage-hashes:
 	bash flow/stage_hashes.sh $(FINAL) $(STAGES) 6_1_eco
 	python3 tests/compare_stages.py $(STAGES_RECORD)_tsa_final.sha256 $(FINAL)/stages.sha256
 
+# The speed grade against its own recorded run, which FAST_STAGES_RECORD
+# names, since it has no released run yet.
+FAST_STAGES_RECORD ?= runs/stages/fast-4_tsa_fast.sha256
+
+.PHONY: fast-stage-hashes
+fast-stage-hashes:
+	bash flow/stage_hashes.sh $(FAST) $(STAGES) 6_1_eco
+	python3 tests/compare_stages.py $(FAST_STAGES_RECORD) $(FAST)/stages.sha256
+
 .PHONY: final-picture
 final-picture: $(FINAL)/6_1_eco.gds
 	$(call final_stage,6_picture,klayout -zz -r flow/picture.py -rd manifest=$(FINAL)/6_1_eco.stream.json -rd image=runs/layout_final.png)
@@ -568,10 +577,33 @@ fast-ci-flow: $(FAST)/5_place.odb
 	python3 fast/group_endpoints.py $(FAST)/placed/failing.tsv
 	$(SIGNOFF) run signoff/tsa_fast.toml --early $(FAST)/5_place.odb --out build/signoff/tsa_fast.early
 
-# The formatter's skid buffer proof on the patched copy, with its must-fail
-# port fault.
-fast-formal: fast-eco
+# The formatter's proofs on the patched copy: its own checks, record order
+# and the admission rule, each with a must-fail fault. The admit_room fault
+# is the sign-off mutant check's survivor 90 of the speed grade.
+#
+# Survivor 101 is the product_valid mutant of tsa_peak, which
+# check-mutant98 proves invisible at the peak search's ports under the bin
+# stream rules, and proves tsa_fft to keep. The patch must leave tsa_peak,
+# the FFT and the instances that join them as they are, and the mutated
+# line must be the one that proof mutates, so that the proof covers the
+# speed grade's files.
+FAST_KEPT := rtl/tsa_pkg.sv rtl/tsa_clock_gate.sv rtl/tsa_sram_256x32.sv \
+             $(filter rtl/tsa_fft% rtl/tsa_peak%,$(RTL))
+
+fast-formal: fast-eco check-mutant98
 	bash tests/check_formatter_skid.sh $(FAST_SRC)/rtl $(FORMAL)/fast
+	@for file in $(FAST_KEPT); do \
+	    cmp -s $$file $(FAST_SRC)/$$file || { echo "$(FAST_PATCH) changes $$file"; exit 1; }; \
+	done
+	@for unit in tsa_fft tsa_peak; do \
+	    sed -n "/^  $$unit u_/,/);/p" rtl/tsa.sv > $(FORMAL)/fast/$$unit.base; \
+	    sed -n "/^  $$unit u_/,/);/p" $(FAST_SRC)/rtl/tsa.sv > $(FORMAL)/fast/$$unit.fast; \
+	    test -s $(FORMAL)/fast/$$unit.base || { echo "no instance of $$unit in rtl/tsa.sv"; exit 1; }; \
+	    cmp -s $(FORMAL)/fast/$$unit.base $(FORMAL)/fast/$$unit.fast \
+	        || { echo "$(FAST_PATCH) changes the instance of $$unit"; exit 1; }; \
+	done
+	@test "$$(sed -n 268p $(FAST_SRC)/rtl/tsa_peak.sv)" = "      product_valid <= bin_valid && !flush;" \
+	    || { echo "tsa_peak.sv line 268 is not the product_valid line of survivor 101"; exit 1; }
 
 # Back end as the final revision's, with the grade's settings and
 # constraints. The repair stage reads eco/flow/settings.tcl itself, so the
@@ -639,7 +671,9 @@ VIEWS_RUN  ?= $(BUILD)
 VIEWS_NAME ?= $(TOP)
 VIEWS_LOGS := $(VIEWS_RUN)/logs
 VIEWS_STEM ?= 6_final
-VIEWS_ENV  := RUN_DIR=$(VIEWS_RUN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_STEM=$(VIEWS_STEM)
+VIEWS_CONSTRAINTS ?= tsa
+VIEWS_ENV  := RUN_DIR=$(VIEWS_RUN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_STEM=$(VIEWS_STEM) \
+              VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS)
 
 define view_session
 	@echo "== 7_views_$(1)"
@@ -728,6 +762,17 @@ final-views: $(FINAL)/6_1_eco.gds
 
 check-views-boundary:
 	$(MAKE) check-views VIEWS_RUN=$(FINAL) VIEWS_NAME=tsa_final VIEWS_STEM=6_1_eco \
+	    VIEWS_BASE_LEF=$(BUILD)/views/tsa.lef
+
+# The speed grade's views from its repaired database with its own
+# constraints (the clock at 6.666 ns), and their pins against the base
+# revision's LEF.
+.PHONY: fast-views check-views-fast
+fast-views: $(FAST)/6_1_eco.gds
+	$(MAKE) views VIEWS_RUN=$(FAST) VIEWS_NAME=tsa_fast VIEWS_STEM=6_1_eco VIEWS_CONSTRAINTS=tsa_fast
+
+check-views-fast:
+	$(MAKE) check-views VIEWS_RUN=$(FAST) VIEWS_NAME=tsa_fast VIEWS_STEM=6_1_eco VIEWS_CONSTRAINTS=tsa_fast \
 	    VIEWS_BASE_LEF=$(BUILD)/views/tsa.lef
 
 # ============================================================================

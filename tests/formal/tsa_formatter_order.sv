@@ -1,5 +1,5 @@
 // ============================================================================
-// tsa_formatter_order.sv : record order through the output skid buffer
+// tsa_formatter_order.sv : speed grade formatter, record order and admission
 // ============================================================================
 
 module tsa_formatter_order #(
@@ -34,6 +34,10 @@ module tsa_formatter_order #(
   logic [63:0] tracked_record;
   logic [7:0]  place;
   logic [63:0] record_at_place;
+  logic [3:0]  in_use_promised;
+  logic        counting;
+  logic        drop_due;
+  logic [15:0] drops_before;
 
   tsa_formatter u_formatter (
     .clk           (clk),
@@ -126,6 +130,41 @@ module tsa_formatter_order #(
     if (reset_n) begin
       order_held: assert (!(tracking && sent && sent_count == tracked_index)
                           || m_axis_tdata == tracked_record);
+    end
+  end
+
+  // Admission by the rule of the specification (section 4), with the port
+  // and skid registers counted as entries in use (speed grade plan): a hop's
+  // peak record is written exactly when the records in use plus those
+  // promised number at most four, a reply is taken only when they number
+  // fewer than eight, and each hop that is not admitted counts one drop.
+  assign in_use_promised = in_flight + 4'(u_formatter.promised);
+
+  always_comb begin
+    if (reset_n) begin
+      admission_rule: assert (!u_formatter.peak_take
+                              || (u_formatter.write_enable == (in_use_promised <= 4'd4)));
+      reply_rule:     assert (reply_ready == (in_use_promised < 4'd8 && !peak_valid
+                                              && !u_formatter.fine_held));
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      counting     <= 1'b0;
+      drop_due     <= 1'b0;
+      drops_before <= 16'd0;
+    end else begin
+      counting     <= 1'b1;
+      drop_due     <= u_formatter.peak_take && !(in_use_promised <= 4'd4);
+      drops_before <= drop_count;
+    end
+  end
+
+  always_comb begin
+    if (reset_n && counting) begin
+      drop_counted: assert (drop_count == drops_before
+                            + 16'(drop_due && drops_before != 16'hFFFF));
     end
   end
 
