@@ -82,6 +82,10 @@ step_flow()           { make ci-flow; }
 step_xprop()          { make check-xprop; }
 step_final_flow()     { make final-ci-flow; }
 step_formal()         { make check-mutant98 && make check-final-mutants && make check-fine-second; }
+step_fast_function()  { signoff run signoff/tsa_fast.toml --only lock,design,bench,coverage --out build/signoff/ci-fast-function; }
+step_fast_mutants()   { signoff run signoff/tsa_fast.toml --only mutants -j 1 --out build/signoff/ci-fast-mutants; }
+step_fast_flow()      { make fast-ci-flow; }
+step_fast_formal()    { make fast-formal; }
 
 # ----------------------------------------------------------------------------
 # Model, vectors and the patch
@@ -90,16 +94,31 @@ step_formal()         { make check-mutant98 && make check-final-mutants && make 
 step model          python3 -m pytest -q tests/test_model.py
 step cases_current  cases_current
 step eco            make eco
+final_ready=$((failed == 0))
+before=$failed
+step fast_eco       make fast-eco
+fast_ready=$((failed == before))
 
 # ----------------------------------------------------------------------------
-# Both levels side by side
+# The three levels side by side
 # ----------------------------------------------------------------------------
 
-chains=("function mutants" "final_function final_mutants" "flow xprop" "final_flow formal")
-if ((failed)); then
-    chains=("function mutants" "flow xprop" "formal")
+# The formal chain runs the speed grade's proofs after the others, because
+# they share check-mutant98's folders. Each proof makes its own patched copy.
+chains=("function mutants" "flow xprop" "formal fast_formal")
+if ((final_ready)); then
+    chains+=("final_function final_mutants" "final_flow")
+else
     for name in final_function final_mutants final_flow; do
-        echo "not run: the patch or the vectors failed" > "$LOGS/$name.log"
+        echo "not run: the final revision's patch or the vectors failed" > "$LOGS/$name.log"
+        echo 1 > "$LOGS/$name.status"
+    done
+fi
+if ((fast_ready)); then
+    chains+=("fast_function fast_mutants" "fast_flow")
+else
+    for name in fast_function fast_mutants fast_flow; do
+        echo "not run: the speed grade's patch failed" > "$LOGS/$name.log"
         echo 1 > "$LOGS/$name.status"
     done
 fi
@@ -108,7 +127,8 @@ for entry in "${chains[@]}"; do
 done
 wait
 
-for name in function mutants final_function final_mutants flow xprop final_flow formal; do
+for name in function mutants final_function final_mutants flow xprop final_flow formal \
+            fast_function fast_mutants fast_flow fast_formal; do
     status=1
     [[ -f $LOGS/$name.status ]] && status=$(cat "$LOGS/$name.status")
     rm -f "$LOGS/$name.status"
