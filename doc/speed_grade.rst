@@ -135,7 +135,7 @@ takes about two full-adder levels out of the path. An ``xor2`` and
 gain is about 0.9 ns against the 0.416 ns missing routed and 0.555 ns
 placed. The second stage holds one 24-bit addition, and the third the
 present 29-bit addition and truncation, which passes. This is an estimate,
-and the placement run decides it (6.3).
+and the placement run decides it (6.4).
 
 2.2 NCO load
 ------------
@@ -167,7 +167,7 @@ and the previous pass has ended (2.6), so the preload meets no step.
 Without the select the worst path keeps the lookup and negation behind the
 launch of ``phase``. Taking the launch and fan-out of ``phase`` at about
 0.4 ns, the path would gain about 2.078 - 0.4 = 1.7 ns and pass by about
-1.3 ns. This is an estimate, and the placement run decides it (6.3).
+1.3 ns. This is an estimate, and the placement run decides it (6.4).
 
 2.3 CORDIC step
 ---------------
@@ -584,7 +584,34 @@ for any n the n-th record sent on ``m_axis`` is the n-th record written to
 the output FIFO. The fault above is kept as a must-fail case of the task,
 which must give a counterexample on it.
 
-6.3 Layout runs
+The same task proves the admission rule of the specification (section 4)
+with the port and skid registers counted as entries in use: a hop's peak
+record is written exactly when the records in the FIFO, the port and skid
+registers and the promised entries number at most four, a reply is taken
+only when they number fewer than eight, and ``DROP_COUNT`` counts one for
+each hop that is refused. The bench cannot judge admission, because it takes
+the dropped hops from the records it receives (2.4).
+
+6.3 Mutant survivors
+--------------------
+
+The mutant run of the sign-off command leaves two mutants of the patched RTL
+alive, and the bench is locked, so each has a proof in ``make fast-formal``
+(run by ``make test`` and ``make signoff``).
+
+- Survivor 90 sets ``admit_room`` to 1 when one record is claimed, so a hop
+  is admitted with four records in the FIFO. It is a real fault that the
+  bench passes for the reason above. The admission proof of 6.2 fails on it
+  (``admission_rule``), and it is kept as the task's second must-fail case.
+- Survivor 101 sets ``product_valid`` of the peak search to 1. It is the
+  base's survivor 98, which ``make check-mutant98`` proves invisible at the
+  peak search's ports under the bin stream rules that the FFT is proved to
+  keep. ``make fast-formal`` runs that proof and stops unless the patch
+  leaves the peak search, the FFT, the package, the clock gate, the SRAM
+  wrapper and the two instances in ``tsa.sv`` as they are, and unless the
+  mutated line is the one the proof mutates.
+
+6.4 Layout runs
 ---------------
 
 The layout of the patched copy is judged stage by stage with the figures of
