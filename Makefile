@@ -350,9 +350,9 @@ final-stage-hashes:
 	bash flow/stage_hashes.sh $(FINAL) $(STAGES) 6_1_eco
 	python3 tests/compare_stages.py $(STAGES_RECORD)_tsa_final.sha256 $(FINAL)/stages.sha256
 
-# The speed grade against its own recorded run, which FAST_STAGES_RECORD
-# names, since it has no released run yet.
-FAST_STAGES_RECORD ?= runs/stages/fast-4_tsa_fast.sha256
+# The speed grade against its own released run (release-4, release 1.2),
+# which FAST_STAGES_RECORD names.
+FAST_STAGES_RECORD ?= runs/stages/release-4_tsa_fast.sha256
 
 .PHONY: fast-stage-hashes
 fast-stage-hashes:

@@ -10,6 +10,12 @@ Run repro-1: Where a Rebuild of the Base Diverges
 1. Result
 =========
 
+**Correction.** Run repro-2 (runs/repro-2.rst) repeated the stitch stage on
+one database with unchanged scripts and got both outcomes from run to run.
+The conclusion below that the memory layout set by a script decides the
+ties, and that one unused variable flipped them, rests on single runs and
+is withdrawn. The rest of this record stands.
+
 A clean-checkout rebuild of the base revision on another machine gave a
 different DEF and netlist from release-2, although synthesis gave the same
 netlist (9cff0828...). The final revision rebuilt to the same databases in
