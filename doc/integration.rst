@@ -15,12 +15,13 @@ measures 1803.06 x 1202.04 um with the origin at the south-west corner, and
 it uses Metal1 to Metal5 for signals and TopMetal1 for its supply pins.
 TopMetal2 is left to the chip.
 
-The block exists in two revisions with the same outline, pins and power
-grid (section 7). ``make views`` writes the views of one revision from its
-routed database into the folder ``views`` of the run, named after the
-revision (``NAME`` below is ``tsa`` or ``tsa_final``). The macro, cell and
-module inside each view are named ``tsa`` in both revisions. The views are
-the files below.
+The block exists in two revisions (section 7) and a 150 MHz speed grade of
+the base revision (section 8), all with the same outline, pins and power
+grid. ``make views`` writes the views of one of them from its routed
+database into the folder ``views`` of the run, named after it (``NAME``
+below is ``tsa``, ``tsa_final`` or ``tsa_fast``; ``make final-views`` and
+``make fast-views`` write the other two). The macro, cell and module inside
+each view are named ``tsa`` in all three. The views are the files below.
 
 ================================  ==========================================================
 File                              Content
@@ -84,11 +85,14 @@ edge, a pin without its antenna area, a supply-aware netlist with one cell's
 arc, ``VDD`` listed as a signal pin, and models written without the
 derates.
 
-Release 1.1 is the commit tagged ``v1.1``. Its views are those that
-``make views`` and ``make final-views`` write from the databases of run
-release-3, which rebuilt both revisions from a clean checkout. All view
-checks passed on both revisions' views in that run, and every bad case
-failed on its own item.
+Release 1.2 is the commit tagged ``v1.2``. Its views are those that
+``make views``, ``make final-views`` and ``make fast-views`` write from the
+databases of run release-4, which rebuilt the three levels from a clean
+checkout. All view checks passed on each level's views in that run, and
+every bad case failed on its own item. The final revision's databases are
+those of release 1.1 (tag ``v1.1``, run release-3). The base's are those of
+release 1.0 (run release-2), because a rebuild of the base gives one of two
+databases at random, both signed off; its figures below are release-4's.
 
 2. Pins
 =======
@@ -153,7 +157,7 @@ the block, so the chip needs no constraint between them beyond its own. The
 clocks are listed below.
 
 ============  ===========  =========  ==================================================
-Clock         Frequency    Pin        Clock tree latency, slow corner (release-3, model)
+Clock         Frequency    Pin        Clock tree latency, slow corner (release-4, model)
 ============  ===========  =========  ==================================================
 clk_core      137.5 MHz    south      0.89 to 1.72 ns
 clk_ddc       80 MHz       west       0.41 to 0.61 ns
@@ -208,8 +212,8 @@ A mid-size buffer (``sg13g2_buf_4``) drives every input and 10 fF loads
 every output in the block's constraints. The uncertainties are 0.22 ns
 (clk_core) and 0.40 ns (clk_ddc) for setup and 0.05 ns for hold. The
 block was signed off with 5% OCV derates on cells and nets, with setup
-slack +0.198 ns and hold slack +0.060 ns over all corners and both modes,
-and 0.141 ns of port skew (release-3). In shift mode every scan port and
+slack +0.190 ns and hold slack +0.061 ns over all corners and both modes,
+and 0.143 ns of port skew (release-4). In shift mode every scan port and
 ``scan_en`` get a quarter of the 40 ns cycle (10.0 ns) on each side, and
 the streams keep their functional budgets.
 
@@ -269,9 +273,10 @@ wrapper that places the macro between registers on every port, with these
 settings and no block netlist, in both modes at every corner. It compares
 each port's slack at each edge with that of the block timed in the same
 context (the wrapper's arrival and required times as the port budgets).
-In release-3 the slack through the models was at most 0.016 ns below the
-block's own, and never above it beyond 0.0005 ns of rounding, at all 2,772
-compared port edges of each revision. The view check allows 0.020 ns
+In release-4 the slack through the models was at most 0.0125 ns (base),
+0.0155 ns (final revision) and 0.0105 ns (speed grade) below the block's
+own, and never above it beyond 0.0005 ns of rounding, at all 2,772
+compared port edges of each level. The view check allows 0.020 ns
 below, and fails a model that reads above. The largest differences come
 from the resets in shift mode, where the timer takes the worst slew of
 every input at gates shared with other inputs. Models written without the
@@ -326,9 +331,10 @@ pattern unaltered in the project's netlist simulation of route-7.
 =================
 
 The sign-off command passed on route-7 (signoff-4 and signoff-5), on
-route-f2 (signoff-f2), on both again in release-1 and release-2, and on
-release 1.1's databases in release-3 with
-its release bars, but it does not judge everything. The DRC and LVS runs treat each SRAM as a black
+route-f2 (signoff-f2), on both again in release-1 and release-2, on
+release 1.1's databases in release-3, and on the three levels of release
+1.2 in release-4, each release with its release bars, but it does not
+judge everything. The DRC and LVS runs treat each SRAM as a black
 box, and the insides of the SRAMs are left to the kit. Density was not
 checked, and the fill of the chip must bring every layer over the block
 within the density rules of the kit. The SRAM's LEF gives gate
@@ -353,7 +359,58 @@ the files of that revision (``tsa.*`` or ``tsa_final.*``) and never both.
 The view check compares the LEF pins of the final revision with those of the
 base revision and fails on any difference. The final revision has separate
 timing models, which must replace the base models together with its GDS,
-netlist and SPEF. The views of the final revision from release-3 pass the
+netlist and SPEF. The views of the final revision from release-4 pass the
 view check, with LEF pins and size equal to those of the base. The antenna
 areas of eight pins differ between the revisions. All other
 figures in these notes are those of the base revision.
+
+8. Speed Grade
+==============
+
+The speed grade ``tsa_fast`` is the base revision with ``clk_core`` at
+150 MHz (6.666 ns), for a chip whose core clock runs faster than
+137.5 MHz. It is a drop-in for the base revision: the outline, the pins
+with their layers and their order along each edge, and the power grid are
+the base's. The sign-off command's ``[frozen]`` check compares them with
+the base's final database, ``make check-grid`` compares the supply wiring,
+and the view check compares the LEF pins and size with the base's LEF.
+``make fast-views`` writes its views under the name ``tsa_fast`` (files
+``tsa_fast.*``), with the macro, cell and module named ``tsa`` as in the
+other revisions. The chip links one revision's files and never two.
+
+The speed grade computes the base's records and keeps its ports, clocks,
+resets, scan chains and port budgets (section 4.1). ``clk_ddc`` stays at
+80 MHz, and the crossings keep their bounds of one core period, now
+6.666 ns. What changes for the chip:
+
+- The models, SPEF and SDC are the speed grade's own. Its models are
+  written with the clock at 6.666 ns and its constraints
+  (``constraints/tsa_fast_*.sdc``), and must be read in place of the
+  base's, with the same settings as in section 4.2.
+- The block accepts up to 18.75 MS/s (32 samples in 256 core cycles) and
+  delivers one spectrum every 256 core cycles (1.707 us).
+- Each record leaves one cycle later after its FIFO entry, because a port
+  register and a skid register sit between the output FIFO and
+  ``m_axis``, and ``m_axis_tready`` reaches only those two registers. The
+  output FIFO has six entries, and with the two registers the block still
+  holds at most eight records. Admission and the reserve for replies count
+  the two registers as entries in use, so hops are dropped under
+  backpressure as in the base.
+- The fine pass takes 15 cycles more, so a fine record comes later after
+  its peak record. The interface description specifies neither latency.
+- The NCO still runs 21 cycles after the last bin at most, 140.0 ns at
+  150 MHz.
+- Power at the workload is 161.0 mW against the base's 145.6 mW
+  (release-4), and the static IR drop 0.31% (3.7 mV).
+
+The speed grade was signed off with setup slack +0.222 ns and hold slack
++0.037 ns over all corners and both modes, and 0.140 ns of port skew
+(release-4). The worst port slacks at the slow corner in functional mode
+are +0.755 ns on ``m_axis_tready`` and +1.558 ns on the ``m_axis``
+outputs (runs/release-4.rst lists every corner). The clock tree of the
+speed grade is its own. In its slow model ``clk_core`` has a clock tree
+latency of 0.90 to 1.71 ns and ``clk_ddc`` of 0.42 to 0.60 ns, against
+0.89 to 1.72 ns and 0.41 to 0.61 ns in the base's, so a chip that balances
+its tree against the block must use the speed grade's models.
+The speed grade is not a revision of the final design, and it has no
+second-peak record.

@@ -673,3 +673,19 @@ The points below are not settled by this plan.
 - The final revision is not part of this speed grade. Its fine records
   would come 15 cycles later, and the margin of ``check-fine-second``
   (nearest meeting 114 cycles apart) was measured at the present timing.
+
+The runs since have settled the points below (runs/fast-3.rst,
+runs/fast-4.rst, runs/release-4.rst).
+
+- The three ``u_fine`` fixes met 6.666 ns at placement (worst +0.068 ns,
+  on the demodulator), and no register was duplicated.
+- The NCO preload met its timing. Synthesis moved the table address
+  register into the table's read port, which the sign-off configuration
+  lists under ``[[retimed]]``.
+- The patched netlist takes 52.88% of the base outline by the measure of
+  specification 9.1.
+- Hold, the typical and fast corners and the shift mode passed at sign-off
+  (worst hold +0.037 ns, fast corner).
+- Power at the workload is 161.0 mW and the static IR drop 3.7 mV (0.31%),
+  against the estimate of 158.8 mW and 3.8 mV.
+- The synchronizers' failure rate remains unquantified.

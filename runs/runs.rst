@@ -73,6 +73,10 @@ fast-4      tree        +0.212    0.000      +0.095     not routed  not run  1,0
 fast-4      GDS         +0.213    0.000      +0.037     0           0        1,075,500       sign-off extraction, repair of one load
 fast-4      sign-off    +0.213    0.000      +0.037     0           0        1,075,544       30 passed, FAIL on record alone (no csv row)
 fast-4      sign-off    +0.213    0.000      +0.037     0           0        1,075,544       third run with the rows: SIGNOFF PASS
+release-4   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       release 1.2, base: PASS, release 1.0's DEF
+release-4   sign-off    +0.131    0.000      +0.024     0           0        1,116,486       final in the same run: PASS, release 1.1's DEF
+release-4   sign-off    +0.222    0.000      +0.037     0           0        1,075,549       speed grade in the same run: PASS at 6.666 ns
+repro-2     stages      ·         ·          ·          ·           ·        ·               base's stitch stage: either outcome, same input
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -99,8 +103,13 @@ constraints in the base's outline, and ``fast-4.rst`` took it through the
 back end and the sign-off run. Run ``repro-1.rst`` found the first
 stage at which a rebuild of the base can diverge, and ``release-3.rst`` is
 release 1.1, built and signed off from a clean checkout with its stage
-hashes.
+hashes. ``release-4.rst`` is release 1.2, the three levels built and signed
+off from a clean checkout, and ``repro-2.rst`` repeated the base's stitch
+stage on one database and found either of its two outcomes from run to
+run.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the
-rows of ``tsa`` by signoff-4, the rows of ``tsa_final`` by signoff-f2.
+rows of ``tsa`` by signoff-4, the rows of ``tsa_final`` by signoff-f2, the
+rows of ``tsa_fast`` by a ``--record`` run of the figures' checks on
+release-4's databases after its sign-off (fast-4's before).
