@@ -338,6 +338,10 @@ busy"). Its output was not kept, so the cause is not known. Since then two
 parallel mutant runs have passed (runs/signoff-5.rst), and CI keeps one
 mutant at a time within the process of each level.
 
+`tests/run_bench.py` runs the bench of a design description at another
+clock period, outside make (runs/fast-2.rst ran the speed grade's copy and
+the base at 6.666 and 7.272 ns with it).
+
 Build results go to `build/`, which is not part of the repository. From a
 clean checkout, `make -j 2 signoff RELEASE=1` took 97 minutes on 15 cores
 for the three levels in release-4, and 61 minutes for two levels in
