@@ -1155,7 +1155,8 @@ check-m1-mutants: m1-eco eco
 # Sign-off
 # ============================================================================
 
-# The four levels (base, final revision, speed grade and metal fix) are
+# The five levels (base, final revision, speed grade, metal fix and
+# low-power grade) are
 # built from the RTL to the GDS, and the sign-off command and the project's
 # checks run on each, ending with one line that says whether all passed. The command's
 # verdicts are the sign-off, and the checks cover what it does not judge.

@@ -686,7 +686,7 @@ grade equal shift registers                                                 bein
                                                                             (``lp_read_same_bank.sed``)
 Held fine record meets no second peak    ``check-fine-second``              a fine record waiting for a
                                                                             free FIFO head
-Survivor 28 proved invisible (11.4)      ``check-fine-second-proof``        a fine record waiting for a
+Survivor 28 proved invisible (12.4)      ``check-fine-second-proof``        a fine record waiting for a
                                                                             free FIFO head, the survivor
                                                                             without the record times, pass
                                                                             starts 257 cycles apart, fine

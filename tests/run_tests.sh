@@ -82,7 +82,8 @@ step_final_mutants()  { signoff run signoff/tsa_final.toml --only mutants -j 1 -
 step_flow()           { make ci-flow; }
 step_xprop()          { make check-xprop; }
 step_final_flow()     { make final-ci-flow; }
-step_formal()         { make check-mutant98 && make check-final-mutants && make check-fine-second && make check-fine-second-proof; }
+step_formal()         { make check-mutant98 && make check-final-mutants; }
+step_fine_second()    { make check-fine-second && make check-fine-second-proof; }
 step_fast_function()  { signoff run signoff/tsa_fast.toml --only lock,design,bench,coverage --out build/signoff/ci-fast-function; }
 step_fast_mutants()   { signoff run signoff/tsa_fast.toml --only mutants -j 1 --out build/signoff/ci-fast-mutants; }
 step_fast_flow()      { make fast-ci-flow; }
@@ -120,6 +121,9 @@ lp_ready=$((failed == before))
 
 # The formal chain runs the speed grade's proofs after the others, because
 # they share check-mutant98's folders. Each proof makes its own patched copy.
+# Survivor 28's bench check and proof (the final revision and the metal fix)
+# have folders of their own and run in a chain of their own, off the formal
+# chain, which was the longest.
 chains=("function mutants" "flow xprop" "formal fast_formal")
 
 # A level's chains run if its patches applied. Otherwise each of their steps
@@ -141,7 +145,7 @@ level_chains() {
 
 level_chains $final_ready "the final revision's patch or the vectors failed" "final_function final_mutants" "final_flow"
 level_chains $fast_ready "the speed grade's patch failed" "fast_function fast_mutants" "fast_flow"
-level_chains $m1_ready "the metal fix's patches or the final revision's failed" "m1_function m1_mutants" "m1_flow m1_formal"
+level_chains $m1_ready "the metal fix's patches or the final revision's failed" "m1_function m1_mutants" "m1_flow m1_formal" "fine_second"
 level_chains $lp_ready "the low-power grade's patch failed" "lp_function lp_mutants" "lp_flow lp_xprop"
 for entry in "${chains[@]}"; do
     chain $entry &
@@ -150,7 +154,7 @@ wait
 
 for name in function mutants final_function final_mutants flow xprop final_flow formal \
             fast_function fast_mutants fast_flow fast_formal \
-            m1_function m1_mutants m1_flow m1_formal \
+            m1_function m1_mutants m1_flow m1_formal fine_second \
             lp_function lp_mutants lp_flow lp_xprop; do
     status=1
     [[ -f $LOGS/$name.status ]] && status=$(cat "$LOGS/$name.status")
