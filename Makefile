@@ -33,7 +33,13 @@ grid:      $(BUILD)/4_grid.odb
 place:     $(BUILD)/5_place.odb
 
 # Each stage depends on a digest of its inputs, which is rewritten only when
-# their content changes, so that a touched file alone rebuilds nothing.
+# their content changes, so that a touched file alone rebuilds nothing. The
+# digest is written through a file named by the recipe shell's process ID,
+# so makes that run side by side (the chains of make test) never remove
+# each other's file.
+write_digest = tmp=$@.new.$$$$; sha256sum $(1) > $$tmp || { rm -f $$tmp; exit 1; }; \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
+
 INPUTS_synth     := $(RTL) flow/config.tcl flow/synth.tcl
 INPUTS_scan      := $(BUILD)/1_synth.v flow/config.tcl flow/scan.tcl
 INPUTS_floorplan := $(BUILD)/2_scan.odb flow/config.tcl flow/floorplan.tcl
@@ -43,8 +49,7 @@ INPUTS_place     := $(BUILD)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirr
 .SECONDEXPANSION:
 $(BUILD)/%.digest: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(LOGS)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_digest,$(INPUTS_$*))
 
 # A stage writes its log beside the checkpoints and shows its end on failure.
 define stage
@@ -255,8 +260,7 @@ final-gds:    $(FINAL)/6_1_eco.gds
 
 $(FINAL)/%.digest: $$(INPUTS_final_$$*) FORCE
 	@mkdir -p $(FINAL_LOGS)
-	@sha256sum $(INPUTS_final_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_digest,$(INPUTS_final_$*))
 
 define final_stage
 	@echo "== final $(1)"
@@ -604,8 +608,7 @@ fast-place: $(FAST)/5_place.odb
 
 $(FAST)/%.digest: $$(INPUTS_fast_$$*) FORCE
 	@mkdir -p $(FAST_LOGS)
-	@sha256sum $(INPUTS_fast_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_digest,$(INPUTS_fast_$*))
 
 define fast_stage
 	@echo "== fast $(1)"
@@ -775,8 +778,7 @@ lp-gds:    $(LP)/6_1_eco.gds
 
 $(LP)/%.digest: $$(INPUTS_lp_$$*) FORCE
 	@mkdir -p $(LP_LOGS)
-	@sha256sum $(INPUTS_lp_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_digest,$(INPUTS_lp_$*))
 
 define lp_stage
 	@echo "== lp $(1)"
@@ -935,8 +937,7 @@ m1-synth: $(M1)/1_synth.v
 
 $(M1)/%.digest: $$(INPUTS_m1_$$*) FORCE
 	@mkdir -p $(M1_LOGS)
-	@sha256sum $(INPUTS_m1_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_digest,$(INPUTS_m1_$*))
 
 # A patch of the fix may name files in one folder only, must apply exactly
 # and must leave the other folder as it found it. Arguments: the patch, the
