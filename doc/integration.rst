@@ -509,9 +509,10 @@ What changes for the chip:
 - The grade has 9,467 flops on its nine chains (base 9,341) and 29 clock
   gates, every one opened by ``scan_en``.
 
-The grade was signed off in its development build lp-2 with setup slack
-+0.053 ns and hold slack +0.034 ns over all corners and both modes, and a
-static IR drop of 0.15%. It is not yet part of a release.
+The grade was signed off in its development build lp-2 and again in run
+release-6 of release 1.4, which rebuilt it to lp-2's stage hashes, with
+setup slack +0.053 ns and hold slack +0.034 ns over all corners and both
+modes, and a static IR drop of 0.15%.
 
 11. Releases
 ============
@@ -519,7 +520,8 @@ static IR drop of 0.15%. It is not yet part of a release.
 Each release is a tagged commit whose levels were rebuilt from the RTL and
 signed off by a release run with the release bars of the sign-off command.
 Every level gave SIGNOFF PASS in the run named below, together with the
-project's own checks (section 12).
+project's own checks (section 12). The tag stands on the run commit. A copy
+of the repository that carries no tags finds each release by that commit.
 
 =======  ====  ==========  =========  ========================  ==========
 Release  Tag   Run commit  Run        Levels                    Own checks
@@ -528,6 +530,7 @@ Release  Tag   Run commit  Run        Levels                    Own checks
 1.1      v1.1  911d44e     release-3  tsa, tsa_final            15 passed
 1.2      v1.2  8cd3cca     release-4  tsa, tsa_final, tsa_fast  26 passed
 1.3      v1.3  1961970     release-5  the four levels           35 passed
+1.4      v1.4  6fd2a73     release-6  the five levels           44 passed
 =======  ====  ==========  =========  ========================  ==========
 
 11.1 Release 1.0
@@ -628,6 +631,38 @@ Release 1.3 changed the following from release 1.2.
   sign-off command on two levels at a time, for memory.
 - The README is cut to what the design is, its results and its use; the
   release history and the table of own checks are in these notes.
+
+11.5 Release 1.4
+----------------
+
+Release 1.4 (tag ``v1.4``) adds the low-power grade ``tsa_lp`` (section 10)
+to the four levels of release 1.3. In run release-6 (runs/release-6.rst,
+commit 6fd2a73) ``make -j 2 signoff RELEASE=1`` from a fresh clone with an
+empty ``build/`` and an empty ``HOME`` rebuilt the five levels and signed
+them off in 139 minutes on 15 cores. Each level's stage hashes equalled
+those of its development build at every stage (base 21, final revision 25,
+speed grade 23 and metal fix 3 results against dev-6, low-power grade 23
+against lp-2), and all 44 own checks passed. The four levels of release
+1.3 rebuilt to the same databases, so their figures and views are
+unchanged. Release 1.4 changed the following from release 1.3.
+
+- The level ``tsa_lp`` is new: its RTL patch (``eco/tsa_lp.patch``), its
+  level settings, sign-off configuration and locked limits, the make
+  targets ``lp-eco`` to ``lp-gds``, ``lp-views``, ``lp-ci-flow``,
+  ``lp-formal`` and ``lp-stage-hashes``, and the low-power specification
+  (``doc/low_power.rst``). It draws 82.95 mW on the workload against the
+  base's 145.6 mW.
+- The base scripts read a level setting (``LEVEL`` in
+  ``flow/config.tcl``), and each level states its differences in
+  ``flow/levels/``. The overrides of the final revision and the speed
+  grade are gone, and their databases are unchanged (runs/levels-1.rst).
+- The tree stage splits the loads of a clock buffer above a fanout of 8,
+  which acts only on the low-power grade.
+- The LEF pins carry partial metal and cut areas by layer (section 13 for
+  their limit), and the view checks read them back.
+- Survivor 28 of the final revision and the metal fix is proved invisible
+  (section 12.4).
+- ``make signoff`` and ``make test`` cover the five levels.
 
 12. Checks Beside the Sign-off Command
 ======================================
@@ -932,10 +967,9 @@ waiting on a miss. The points below are open or rest on less than a check.
   ("Text file busy"). Its output was not kept, so the cause is not known.
   Since then two parallel mutant runs have passed (runs/signoff-5.rst), and
   CI keeps one mutant at a time within the process of each level.
-- The low-power grade has been signed off only in its development build
-  lp-2, without the release bars, and release 1.4 of the five levels has
-  not been run. The extra DRC rules of the kit were run on lp-2's GDS by
-  its sign-off run, which is not a release run. None found a marker.
+- The extra DRC rules of the kit ran on the low-power grade's GDS in its
+  development build lp-2, whose databases release-6 rebuilt, and found no
+  marker. The release run left them out, as for the other levels.
 - The grade's setup slack of +0.053 ns is thin, on a demodulator path that
   the grade does not change (the base reads +0.190 ns there by placement).
 - The fanout split of the tree stage acts only on the low-power grade. In

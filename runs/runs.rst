@@ -91,6 +91,11 @@ lp-1        sign-off    +0.042    0.000      +0.034     0           0        1,0
 lp-2        GDS         +0.190    0.000      -0.021     0           0        1,081,005       bank gates on the root clock, tree as base's
 lp-2        sign-off    +0.053    0.000      +0.034     0           0        1,081,119       after repair stage, 82.95 mW: SIGNOFF PASS
 levels-1    stages      ·         ·          ·          ·           ·        ·               LEVEL in the base scripts: dev-6's hashes
+release-6   sign-off    +0.190    0.000      +0.061     0           0        1,063,061       release 1.4, base: PASS, dev-6's stage hashes
+release-6   sign-off    +0.193    0.000      +0.040     0           0        1,130,718       final with spares: PASS, dev-6's hashes
+release-6   sign-off    +0.222    0.000      +0.037     0           0        1,075,549       speed grade: PASS, dev-6's hashes
+release-6   sign-off    +0.125    0.000      +0.040     0           0        1,130,718       metal fix: PASS, frozen 5 of 5
+release-6   sign-off    +0.053    0.000      +0.034     0           0        1,081,119       low-power grade, 82.95 mW: PASS, lp-2's hashes
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -131,7 +136,9 @@ low-power grade ``tsa_lp``, first with its bank gates behind the stage
 gates and then on the root clock, and lp-2's stage hashes are the record
 of the grade. ``levels-1.rst`` gave the base scripts a level setting
 (``LEVEL``) in place of the wrappers of the final revision and the speed
-grade, and rebuilt the four levels to dev-6's stage hashes.
+grade, and rebuilt the four levels to dev-6's stage hashes. ``release-6.rst``
+is release 1.4, the five levels built and signed off from a clean
+checkout with the stage hashes of dev-6 and lp-2 at every level.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the

@@ -19,22 +19,22 @@ base with banked, clock-gated delay lines in its transform
 ![Routed layout of the final revision](runs/layout_final.png)
 
 The picture shows the routed final revision with its spare cells (dev-6,
-whose databases release-5 rebuilt exactly). The base revision and the
-speed grade have the same outline, SRAM placements, pins and grid
-(`runs/layout.png`, and `runs/layout_fast.png` from release-4), and the
-metal fix differs from the final revision in Metal1 to Metal5 and Via1 to
-Via4 only.
+whose databases release-5 and release-6 rebuilt exactly). The base
+revision, the speed grade and the low-power grade have the same outline,
+SRAM placements, pins and grid (`runs/layout.png`, `runs/layout_fast.png`
+from release-4 and `runs/layout_lp.png` from lp-2), and the metal fix
+differs from the final revision in Metal1 to Metal5 and Via1 to Via4 only.
 
 ## Targets and results
 
-The figures come from release-5 (release 1.3), which rebuilt every level
-to the stage hashes of the development build dev-6. The base and the speed
-grade rebuilt to the databases of release-4, so their figures are
-release-4's. The final revision gained spare cells in release 1.3, which
-moved its figures. The low-power grade's figures come from its development
-build lp-2, which no release has rebuilt yet. Timing is with extracted parasitics and 5% OCV at the
-slow (max RC) and fast (min RC) corners of the sign-off command. The runs
-are recorded in `runs/`.
+The figures come from release-6 (release 1.4), which rebuilt every level
+to the stage hashes of its development build: dev-6 for the four levels of
+release 1.3 and lp-2 for the low-power grade. The base's and the speed
+grade's databases are still those of release-4, and the final revision's
+and the metal fix's those of release-5, so their figures are unchanged.
+Timing is with extracted parasitics and 5% OCV at the slow (max RC) and
+fast (min RC) corners of the sign-off command. The runs are recorded in
+`runs/`.
 
 | Target | Specification | Base `tsa` | Final `tsa_final` | Speed grade `tsa_fast` | Metal fix `tsa_final_m1` | Low-power `tsa_lp` |
 |---|---|---|---|---|---|---|
@@ -61,24 +61,21 @@ are recorded in `runs/`.
 
 ## Status
 
-**Closed.** Release 1.3 (tag `v1.3`) holds the four levels. Run release-5
-rebuilt it from a clean clone at commit 1961970 with `make -j 2 signoff
-RELEASE=1` and gave `SIGNOFF PASS tsa: 30 passed` and `SIGNOFF PASS` with
-31 passed for `tsa_final`, `tsa_fast` and `tsa_final_m1`, with the release
-bars. Every level's stage hashes equalled those of the development build
-dev-6, and all 35 own checks passed. The metal fix added, removed, moved
-and resized no cell, and only Metal1 to Metal5 and Via1 to Via4 differ from
-the final revision. The releases are described in `doc/integration.rst`,
-section 11.
+**Closed.** Release 1.4 (tag `v1.4`, commit 6fd2a73) holds the five
+levels. Run release-6 rebuilt it from a clean clone with an empty `build/`
+and an empty `HOME` with `make -j 2 signoff RELEASE=1` and gave `SIGNOFF
+PASS tsa: 30 passed` and `SIGNOFF PASS` with 31 passed for `tsa_final`,
+`tsa_fast`, `tsa_final_m1` and `tsa_lp`, with the release bars. Every
+level's stage hashes equalled those of its development build (dev-6, and
+lp-2 for `tsa_lp`), and all 44 own checks passed. The low-power grade draws
+82.95 mW on the workload against the base's 145.6 mW (limit 116 mW). The
+releases are described in `doc/integration.rst`, section 11.
 
-**In progress: release 1.4.** The low-power grade `tsa_lp` gave `SIGNOFF
-PASS` at 82.95 mW in its development build lp-2 (limit 116 mW, base
-145.6 mW), without the release bars. Its stage hashes are recorded in
-`runs/stages/lp-2_tsa_lp.sha256`. Release 1.4, a clean-checkout `make
-signoff RELEASE=1` of the five levels, has not been run.
-
-**Open.** `signoff/pending` lists no sign-off row. The points that rest on
-less than a check are listed in `doc/integration.rst`, section 13.
+**Open.** `signoff/pending` lists no sign-off row. The low-power grade's
+setup slack of +0.053 ns is thin, on a demodulator path that it does not
+change. The points that rest on less than a check, among them the
+whole-net partial areas of the LEF pins, are listed in
+`doc/integration.rst`, section 13.
 
 ## Tools
 
@@ -107,7 +104,7 @@ make m1-gds          # metal fix: its GDS
 make lp-gds          # low-power grade: the patched copy to GDS with the base's scripts
 make lp-formal       # low-power grade: banked delay lines against shift registers
 make signoff         # the five levels to GDS, the sign-off runs and every own check
-make -j 2 signoff RELEASE=1   # the same with the release bars; stage hashes must equal dev-6's
+make -j 2 signoff RELEASE=1   # the same with the release bars; stage hashes must equal dev-6's and lp-2's
 make stage-hashes    # each base stage's netlist and DEF hashes against dev-6
 ```
 
