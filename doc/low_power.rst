@@ -340,7 +340,10 @@ under some bank gates (run lp-1).
 ==========
 
 Run lp-2 is the development build of the grade (runs/lp-2.rst). Its
-figures are compared below with the base's in release-5.
+figures are compared below with the base's in release-5. Run release-6 of
+release 1.4 rebuilt the grade from a clean checkout to lp-2's stage hashes
+at every stage and signed it off with the release bars at the same figures
+(runs/release-6.rst).
 
 =====================================  ================  ================
 Figure                                 base, release-5   lp-2
