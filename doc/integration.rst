@@ -794,11 +794,16 @@ levels' lock, design, bench and coverage, each level's mutants (one at a
 time within a process), the base, final, speed grade and low-power flows
 through placement with their checks and ``signoff run --early``, the metal
 fix's ``--early`` run on its synthesized netlist, the four-state checks of
-the base and the low-power grade, and the formal checks. On a clean clone
-of commit 7dfc459 with an empty ``HOME``, ``.ci/run`` gave "26 passed, 0
-failed" in 22 min 1 s, while a build of the low-power grade at 8 threads
-ran beside it. The earlier four-level CI took 11 min 20 s on an idle
-machine (commit 10a81bd).
+the base and the low-power grade, the formal checks, and survivor 28's
+bench check and proof in a chain of their own. On a clean clone of commit
+f325095 with an empty ``HOME``, ``.ci/run`` gave "27 passed, 0 failed" in
+11 min 59 s on an otherwise idle machine. With survivor 28's checks on the
+formal chain it had taken 22 min 1 s (commit 7dfc459, with a build of the
+low-power grade beside it). The first run with the new chain (commit
+53e26db) failed ``fine_second``: two makes side by side wrote and removed
+one temporary digest file of the final revision. Since f325095 each make
+writes a digest through a file of its own; twelve makes of ``eco`` side by
+side failed 51 of 60 times before and 0 of 60 after.
 
 12.4 Fine record and second-peak record
 ---------------------------------------
