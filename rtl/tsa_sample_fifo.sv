@@ -64,16 +64,14 @@ module tsa_sample_fifo (
   // Pin registers
   // --------------------------------------------------------------------------
 
+  // input_valid is the write enable of the memory and of both pointers, and
+  // none of them has a reset. It has none either, so that it changes only at
+  // clk_ddc edges and every one of its loads takes the same value: a reset
+  // clears it at the next edge through s_axis_tready. Cleared asynchronously,
+  // it could reach a pointer before an entry and publish a stale entry.
   always_ff @(posedge clk_ddc) begin
-    input_word <= {s_axis_tuser, s_axis_tdata};
-  end
-
-  always_ff @(posedge clk_ddc or negedge ddc_reset_n) begin
-    if (!ddc_reset_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= s_axis_tvalid && s_axis_tready;
-    end
+    input_word  <= {s_axis_tuser, s_axis_tdata};
+    input_valid <= s_axis_tvalid && s_axis_tready;
   end
 
   // --------------------------------------------------------------------------
