@@ -44,7 +44,7 @@ INPUTS_synth     := $(RTL) flow/config.tcl flow/synth.tcl
 INPUTS_scan      := $(BUILD)/1_synth.v flow/config.tcl flow/scan.tcl
 INPUTS_floorplan := $(BUILD)/2_scan.odb flow/config.tcl flow/floorplan.tcl
 INPUTS_grid      := $(BUILD)/3_floorplan.odb flow/config.tcl flow/grid.tcl
-INPUTS_place     := $(BUILD)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl constraints/tsa_func.sdc
+INPUTS_place     := $(BUILD)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc
 
 .SECONDEXPANSION:
 $(BUILD)/%.digest: $$(INPUTS_$$*) FORCE
@@ -88,9 +88,9 @@ gds:    $(BUILD)/6_final.gds
 BACKEND := flow/config.tcl flow/config_backend.tcl flow/corners.tcl
 
 INPUTS_stitch := $(BUILD)/5_place.odb $(BACKEND) flow/stitch.tcl flow/mirroring.tcl constraints/tsa_func.sdc
-INPUTS_cts    := $(BUILD)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
+INPUTS_cts    := $(BUILD)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
 INPUTS_hold   := $(BUILD)/5_2_cts.odb $(BACKEND) flow/hold.tcl flow/mirroring.tcl constraints/tsa_shift.sdc
-INPUTS_route  := $(BUILD)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
+INPUTS_route  := $(BUILD)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
 INPUTS_finish := $(BUILD)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc
 INPUTS_gds    := $(BUILD)/6_final.odb flow/gds.py
 
@@ -291,12 +291,12 @@ INPUTS_final_synth     := $(FINAL_RTL) flow/config.tcl flow/synth.tcl $(FINAL_LE
 INPUTS_final_scan      := $(FINAL)/1_synth.v flow/config.tcl flow/scan.tcl $(FINAL_LEVEL)
 INPUTS_final_floorplan := $(FINAL)/2_scan.odb flow/config.tcl flow/floorplan.tcl $(FINAL_LEVEL)
 INPUTS_final_grid      := $(FINAL)/3_floorplan.odb flow/config.tcl flow/grid.tcl $(FINAL_LEVEL)
-INPUTS_final_place     := $(FINAL)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl constraints/tsa_func.sdc $(FINAL_LEVEL) $(FINAL_RC)
+INPUTS_final_place     := $(FINAL)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc $(FINAL_LEVEL) $(FINAL_RC)
 INPUTS_final_spares    := $(FINAL)/5_place.odb flow/config.tcl eco/flow/spares.tcl $(FINAL_LEVEL)
 INPUTS_final_stitch    := $(FINAL)/5_0_spares.odb $(BACKEND) flow/stitch.tcl flow/mirroring.tcl eco/flow/spare_chains.tcl constraints/tsa_func.sdc $(FINAL_LEVEL) $(FINAL_RC)
-INPUTS_final_cts       := $(FINAL)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(FINAL_LEVEL) $(FINAL_RC)
+INPUTS_final_cts       := $(FINAL)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(FINAL_LEVEL) $(FINAL_RC)
 INPUTS_final_hold      := $(FINAL)/5_2_cts.odb $(BACKEND) flow/hold.tcl flow/mirroring.tcl constraints/tsa_shift.sdc $(FINAL_LEVEL) $(FINAL_RC)
-INPUTS_final_route     := $(FINAL)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(FINAL_LEVEL) $(FINAL_RC)
+INPUTS_final_route     := $(FINAL)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(FINAL_LEVEL) $(FINAL_RC)
 INPUTS_final_finish    := $(FINAL)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(FINAL_LEVEL) $(FINAL_RC)
 INPUTS_final_repair    := $(FINAL)/6_final.odb $(BACKEND) eco/flow/repair.tcl eco/flow/extract.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(FINAL_LEVEL) $(FINAL_RC)
 INPUTS_final_gds       := $(FINAL)/6_1_eco.odb flow/gds.py
@@ -457,6 +457,17 @@ check-grid:
 	    echo "tests/check_grid.tcl passed a moved strap"; exit 1; \
 	fi
 	@grep "^FAIL  .*Metal5" $(CHECKS)/check_grid_case.log || { tail $(CHECKS)/check_grid_case.log; exit 1; }
+
+# The sample FIFO across either reset: no stale entry reaches the core, with
+# each of its registers free to see a reset before or after the edge it falls
+# just ahead of. A FIFO whose write enable a reset clears asynchronously must
+# fail. No level's patch changes the FIFO.
+.PHONY: check-sample-fifo-reset
+check-sample-fifo-reset: eco fast-eco m1-eco lp-eco
+	@for source in $(FINAL_SRC) $(FAST_SRC) $(M1_SRC) $(LP_SRC); do \
+	    cmp rtl/tsa_sample_fifo.sv $$source/rtl/tsa_sample_fifo.sv || exit 1; \
+	done
+	bash tests/check_sample_fifo_reset.sh $(FORMAL)/sample_fifo
 
 # The product_valid mutant of tsa_peak (the one the sign-off mutant check
 # leaves alive) must match the base at every port under the bin stream rules,
@@ -642,7 +653,7 @@ INPUTS_fast_synth     := $(FAST_RTL) flow/config.tcl flow/synth.tcl $(FAST_LEVEL
 INPUTS_fast_scan      := $(FAST)/1_synth.v flow/config.tcl flow/scan.tcl $(FAST_LEVEL)
 INPUTS_fast_floorplan := $(FAST)/2_scan.odb flow/config.tcl flow/floorplan.tcl $(FAST_LEVEL)
 INPUTS_fast_grid      := $(FAST)/3_floorplan.odb flow/config.tcl flow/grid.tcl $(FAST_LEVEL)
-INPUTS_fast_place     := $(FAST)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl $(FAST_SETTINGS)
+INPUTS_fast_place     := $(FAST)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl flow/chains.tcl $(FAST_SETTINGS)
 
 $(FAST)/1_synth.v: $(FAST)/synth.digest
 	$(call fast_stage,1_synth,$(FAST_RUN) $(YOSYS) -c flow/synth.tcl)
@@ -713,9 +724,9 @@ fast-gds:    $(FAST)/6_1_eco.gds
 FAST_REPAIR := eco/flow/repair.tcl eco/flow/extract.tcl flow/extraction.tcl
 
 INPUTS_fast_stitch := $(FAST)/5_place.odb $(BACKEND) flow/stitch.tcl flow/mirroring.tcl $(FAST_SETTINGS)
-INPUTS_fast_cts    := $(FAST)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl $(FAST_SETTINGS)
+INPUTS_fast_cts    := $(FAST)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl flow/chains.tcl $(FAST_SETTINGS)
 INPUTS_fast_hold   := $(FAST)/5_2_cts.odb $(BACKEND) flow/hold.tcl flow/mirroring.tcl $(FAST_SETTINGS)
-INPUTS_fast_route  := $(FAST)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl $(FAST_SETTINGS)
+INPUTS_fast_route  := $(FAST)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl flow/chains.tcl $(FAST_SETTINGS)
 INPUTS_fast_finish := $(FAST)/5_4_route.odb $(BACKEND) flow/finish.tcl $(FAST_SETTINGS)
 INPUTS_fast_repair := $(FAST)/6_final.odb $(BACKEND) $(FAST_REPAIR) $(FAST_SETTINGS)
 INPUTS_fast_gds    := $(FAST)/6_1_eco.odb flow/gds.py
@@ -811,11 +822,11 @@ INPUTS_lp_synth     := $(LP_RTL) flow/config.tcl flow/synth.tcl $(LP_LEVEL)
 INPUTS_lp_scan      := $(LP)/1_synth.v flow/config.tcl flow/scan.tcl $(LP_LEVEL)
 INPUTS_lp_floorplan := $(LP)/2_scan.odb flow/config.tcl flow/floorplan.tcl $(LP_LEVEL)
 INPUTS_lp_grid      := $(LP)/3_floorplan.odb flow/config.tcl flow/grid.tcl $(LP_LEVEL)
-INPUTS_lp_place     := $(LP)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl constraints/tsa_func.sdc $(LP_LEVEL)
+INPUTS_lp_place     := $(LP)/4_grid.odb flow/config.tcl flow/place.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc $(LP_LEVEL)
 INPUTS_lp_stitch    := $(LP)/5_place.odb $(BACKEND) flow/stitch.tcl flow/mirroring.tcl constraints/tsa_func.sdc $(LP_LEVEL)
-INPUTS_lp_cts       := $(LP)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(LP_LEVEL)
+INPUTS_lp_cts       := $(LP)/5_1_stitch.odb $(BACKEND) flow/cts.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(LP_LEVEL)
 INPUTS_lp_hold      := $(LP)/5_2_cts.odb $(BACKEND) flow/hold.tcl flow/mirroring.tcl constraints/tsa_shift.sdc $(LP_LEVEL)
-INPUTS_lp_route     := $(LP)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(LP_LEVEL)
+INPUTS_lp_route     := $(LP)/5_3_hold.odb $(BACKEND) flow/route.tcl flow/mirroring.tcl flow/chains.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(LP_LEVEL)
 INPUTS_lp_finish    := $(LP)/5_4_route.odb $(BACKEND) flow/finish.tcl constraints/tsa_func.sdc constraints/tsa_func_scan.sdc $(LP_LEVEL)
 INPUTS_lp_repair    := $(LP)/6_final.odb $(BACKEND) eco/flow/repair.tcl eco/flow/extract.tcl flow/extraction.tcl $(LP_LEVEL)
 INPUTS_lp_gds       := $(LP)/6_1_eco.odb flow/gds.py

@@ -5,6 +5,7 @@
 source flow/config.tcl
 source flow/config_backend.tcl
 source flow/mirroring.tcl
+source flow/chains.tcl
 set run_dir $::env(RUN_DIR)
 set_thread_count $threads
 
@@ -170,22 +171,7 @@ summary tree
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 
-# Rebuffer chains, as in placement
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-            lappend chained [$inst getName]
-        }
-    }
-}
-puts "removing [llength $chained] chained rebuffer cells"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone,split"
-}
+remove_rebuffer_chains {estimate_parasitics -placement} -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 summary setup

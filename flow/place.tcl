@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/mirroring.tcl
+source flow/chains.tcl
 set run_dir $::env(RUN_DIR)
 set_thread_count $threads
 
@@ -118,24 +119,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
-# The first round strings chains of rebuffer cells along some paths and then
-# gives up on them. The chains go, and a second round without the buffer
-# move sizes and clones instead.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-            lappend chained [$inst getName]
-        }
-    }
-}
-puts "removing [llength $chained] chained rebuffer cells"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
-}
+remove_rebuffer_chains {estimate_parasitics -placement}
 detailed_placement
 mirror_cells place
 

@@ -5,6 +5,7 @@
 source flow/config.tcl
 source flow/config_backend.tcl
 source flow/mirroring.tcl
+source flow/chains.tcl
 set run_dir $::env(RUN_DIR)
 set_thread_count $threads
 
@@ -153,6 +154,7 @@ summary global
 # -0.407 ns after this repair against +0.180 ns extracted.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup
+remove_rebuffer_chains {route_globally; estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 detailed_placement
 global_connect

@@ -97,6 +97,7 @@ run formal_tsa_final make check-final-mutants check-fine-second check-fine-secon
 run formal_tsa_fast  make fast-formal
 run formal_tsa_final_m1 make m1-formal check-m1-mutants
 run formal_tsa_lp    make lp-formal
+run formal_sample_fifo make check-sample-fifo-reset
 
 # Views of the five levels, two at a time beside the sign-off runs, then
 # their checks, because the other levels' pins are compared with the base's

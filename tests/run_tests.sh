@@ -84,6 +84,7 @@ step_xprop()          { make check-xprop; }
 step_final_flow()     { make final-ci-flow; }
 step_formal()         { make check-mutant98 && make check-final-mutants; }
 step_fine_second()    { make check-fine-second && make check-fine-second-proof; }
+step_sample_fifo()    { make check-sample-fifo-reset; }
 step_fast_function()  { signoff run signoff/tsa_fast.toml --only lock,design,bench,coverage --out build/signoff/ci-fast-function; }
 step_fast_mutants()   { signoff run signoff/tsa_fast.toml --only mutants -j 1 --out build/signoff/ci-fast-mutants; }
 step_fast_flow()      { make fast-ci-flow; }
@@ -124,7 +125,7 @@ lp_ready=$((failed == before))
 # Survivor 28's bench check and proof (the final revision and the metal fix)
 # have folders of their own and run in a chain of their own, off the formal
 # chain, which was the longest.
-chains=("function mutants" "flow xprop" "formal fast_formal")
+chains=("function mutants" "flow xprop" "formal fast_formal" "sample_fifo")
 
 # A level's chains run if its patches applied. Otherwise each of their steps
 # fails with the reason.
@@ -152,7 +153,7 @@ for entry in "${chains[@]}"; do
 done
 wait
 
-for name in function mutants final_function final_mutants flow xprop final_flow formal \
+for name in function mutants final_function final_mutants flow xprop final_flow formal sample_fifo \
             fast_function fast_mutants fast_flow fast_formal \
             m1_function m1_mutants m1_flow m1_formal fine_second \
             lp_function lp_mutants lp_flow lp_xprop; do

@@ -44,6 +44,33 @@ proc limits {} {
                  [expr {100.0 * [sta::max_capacitance_check_slack_limit]}] $over $diode_only]
 }
 
+# Drivers of the pins over their slew limit, on the parasitics read
+proc slew_drivers {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [utl::teeStringEnd]
+    set drivers {}
+    foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            lappend drivers [get_full_name $driver]
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+# The next drive strength of a cell of the library, such as sg13g2_buf_4
+# for sg13g2_buf_2, or an empty string
+proc larger_cell {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> base strength]} { return "" }
+    foreach next {2 4 8 16} {
+        if {$next <= $strength} continue
+        set cells [get_lib_cells -quiet */${base}_$next]
+        if {[llength $cells]} { return [get_name [lindex $cells 0]] }
+    }
+    return ""
+}
+
 # A net is routed again when its pins change, or when a cell on it is
 # moved, turned or resized.
 proc pin_list {net} {
@@ -135,6 +162,25 @@ if {[llength $reasons]} {
         if {[llength $held]} { set_dont_touch $held }
         repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
         if {[llength $held]} { unset_dont_touch $held }
+
+        # repair_design reads no wire of a routed net (EST-0027) and can
+        # leave a slew over its limit on the extracted wire. The driver of
+        # each pin still over is sized up, one drive strength a round.
+        for {set round 0} {$round < 3} {incr round} {
+            set drivers [slew_drivers]
+            if {![llength $drivers]} break
+            foreach driver $drivers {
+                set inst [get_cells -of_objects $driver]
+                set master [get_property $inst ref_name]
+                set larger [larger_cell $master]
+                if {$larger eq ""} {
+                    puts "no larger cell than $master for [get_full_name $inst]"
+                    continue
+                }
+                puts "slew: [get_full_name $inst] $master -> $larger"
+                replace_cell $inst $larger
+            }
+        }
     }
 
     # Setup is mended by sizing, pin swaps and buffer removal alone. The
