@@ -5,7 +5,6 @@
 source flow/config.tcl
 source flow/config_backend.tcl
 source flow/mirroring.tcl
-source flow/chains.tcl
 set run_dir $::env(RUN_DIR)
 set_thread_count $threads
 
@@ -151,10 +150,12 @@ summary global
 #
 # Setup is repaired without the tree stage's margin, because the global-route
 # estimate reads about 0.6 ns worse than extraction. In route-4 it read
-# -0.407 ns after this repair against +0.180 ns extracted.
+# -0.407 ns after this repair against +0.180 ns extracted. The round only
+# sizes, swaps and clones, because buffering on that estimate strings chains
+# of rebuffer cells, and their removal with the global routes loaded crashes
+# (GlobalRouter::removeNet).
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup
-remove_rebuffer_chains {route_globally; estimate_parasitics -global_routing}
+repair_timing -setup -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 detailed_placement
 global_connect
