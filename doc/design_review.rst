@@ -141,12 +141,18 @@ argument, model checks by their function in tests/test_model.py.
        invalidates the settle reference (specification 6.2).
      - Bench run ``ddc_reset``.
    * - SR-3
-     - An asynchronous clear of the write pointer could reach the core before
-       the flush level and replay an old configuration word.
+     - An asynchronous clear of the write pointer, or of the write enable of
+       the FIFO memory and pointers, could reach the pointer before the entry
+       and publish an old configuration word to the running core.
      - serious
-     - Neither pointer is cleared asynchronously. A request and acknowledge
-       handshake clears both sides synchronously (specification 6.2).
-     - Bench run ``ddc_reset``; the crossings check of the full sign-off run.
+     - Neither pointer nor their write enable is cleared asynchronously. A
+       request and acknowledge handshake clears both sides synchronously
+       (specification 6.2). The other registers without a reset that a reset
+       reaches through a cleared register (transform delay lines, window and
+       spectrum SRAMs, fine stage, formatter) are rewritten before their
+       valid flags are set again, which rests on reading the RTL.
+     - Bench run ``ddc_reset``; ``make check-sample-fifo-reset``, bounded to
+       64 steps; the crossings check of the full sign-off run.
    * - SR-4
      - A write taking effect at the hop boundary applied to older frames still
        in flight, so the same input gave different flags at different rates.

@@ -188,7 +188,7 @@ side through the reset synchronizer of that side. The release must reach the
 synchronizer within one core period (7.272 ns), and the Liberty model states
 that bound as a setup arc to each clock with no hold arc. After a reset of
 either domain the block flushes its sample FIFO, and ``s_axis_tready`` rises
-a few ``clk_ddc`` cycles after the later release. In shift mode
+10 or 11 ``clk_ddc`` cycles after the later release. In shift mode
 (``test_mode`` high) the synchronizers are bypassed, and the tester must
 release the resets with the clocks stopped.
 
@@ -332,9 +332,10 @@ total                9,341
 =======  ==========  ======  ==========  ===========
 
 In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at
-25 MHz, so the longest chain (1,099 flops) shifts in 44 us. ``test_mode``
-opens every clock gate, bypasses the reset synchronizers and enables the
-``scan_out`` gates. Both pins must be held low in functional operation. No
+25 MHz, so the longest chain (1,099 flops) shifts in 44 us. ``scan_en``
+opens every clock gate. ``test_mode`` bypasses the reset synchronizers and
+enables the ``scan_out`` gates. Both pins must be held low in functional
+operation. No
 chain ends on the first stage of a synchronizer. Every chain shifted a
 pattern unaltered in the project's netlist simulation of route-7.
 
@@ -726,6 +727,9 @@ Survivor 28 proved invisible (12.4)      ``check-fine-second-proof``        a fi
                                                                             without the record times, pass
                                                                             starts 257 cycles apart, fine
                                                                             records within 164 cycles
+Sample FIFO across either reset          ``check-sample-fifo-reset``        a write enable cleared
+                                                                            asynchronously
+                                                                            (``sample_fifo_async_enable.sed``)
 Speed grade formatter proofs             ``fast-formal``                    a port fed from the FIFO head,
                                                                             survivor 90 (a hop admitted
                                                                             beyond the rule), a patch that
@@ -899,6 +903,21 @@ waiting on a miss. The points below are open or rest on less than a check.
   survivors 28, 101 and 106. Its peak search is the final revision's file,
   which ``make check-m1-mutants`` compares before it runs the final
   revision's proofs.
+- ``make check-sample-fifo-reset`` is bounded. It checks that no stale
+  entry reaches the core within 64 steps of power-up (about 32 core
+  cycles), which covers the power-up flush, a stream, a reset of either
+  side just before an edge and the core taking words after the flush that
+  follows. An unbounded proof of the same model (``abc pdr``) had not
+  converged after 20 minutes. The model gives each register its own view of
+  the registers that a reset clears, but not a glitch inside one register's
+  input logic from two paths of one cleared register.
+- The registers without a reset that a core reset reaches through a
+  cleared register (the transform's delay lines, the window and spectrum
+  SRAMs, the fine stage, the formatter, about 90 groups that a netlist scan
+  listed) are rewritten before their valid flags are set again. That rests
+  on reading the RTL (design review, SR-3). It also assumes that an SRAM
+  access that violates its own setup or hold at the reset changes only the
+  addressed words and the output register.
 - The RTL comparison of the command rests 148 of 29,154 compare points
   (base), 287 of 30,080 (final revision and metal fix) and 198 of 29,876
   (speed grade) on random cycles. The final configuration also lists ``u_peak.rank_valid[0]``,

@@ -210,17 +210,19 @@ configuration write against a hop      The write applies to every frame whose la
 boundary                               it in the stream (specification, section 5.2).
 two reads in a row                     Replies leave in request order.
 reply against a full output FIFO       Two entries are reserved for replies. A reply waits for a
-                                       free entry and is never dropped. Meanwhile the decoder
-                                       stalls, and ``s_axis_tready`` falls once the sample FIFO
-                                       is full.
+                                       free entry. Meanwhile the decoder stalls, and
+                                       ``s_axis_tready`` falls once the sample FIFO is full. A
+                                       flush discards the waiting read, which then gets no reply
+                                       (specification, section 6.2).
 peak and fine records against a        Both records of the hop are dropped, ``DROP_COUNT``
 full output FIFO                       increments and the hop number shows the gap. In the final
                                        revision the hop's second-peak record is dropped with
                                        them, and a hop is admitted only with three entries free
                                        outside the two reserved for replies.
 peak, fine and reply records           Records of each kind leave in order. The order between
-                                       kinds is free, except that the second-peak record of a hop
-                                       (final revision) always follows its peak record.
+                                       kinds is free, except that a hop's fine record and, in the
+                                       final revision, its second-peak record always follow its
+                                       peak record.
 ``s_axis`` transfer in the first       Not accepted. ``s_axis_tready`` stays low until the flush
 cycle after a reset ends               has ended, and the word is taken when it rises.
 ``m_axis_tready`` in the first cycle   ``m_axis_tvalid`` is low until a record is written, so no

@@ -244,8 +244,8 @@ of about 1.6468.
 ---------------
 
 The phase of a steady tone advances by 32 samples at its frequency between
-successive frames. This advance is removed before the comparison, so that a
-settled source gives a constant result whatever its frequency:
+successive frames. This advance is removed before the comparison, so that
+for a steady source d varies only with the error of the frequency estimate:
 
     d = (phase[h] - phase[h-1] - 32 * F[h]) mod 2^16,  taken as signed 16-bit
     dF = F[h] - F[h-1]
@@ -254,7 +254,22 @@ The reference is valid when the fine stage computed frame h - 1 and no flush
 has occurred since. The fine stage computes every frame, also one whose records
 are dropped at the output FIFO, so a drop does not clear the reference. The frame is settled when the reference is valid,
 ``|dF| <= FREQ_TOL`` and ``|d| <= PHASE_TOL``, with the tolerances that the
-frame carries (section 5.2).
+frame carries (section 5.2). The tolerances are unsigned, and ``|dF|`` and
+``|d|`` are exact, so d = -32768 is settled at a ``PHASE_TOL`` of 0x8000 and
+not at 0x7FFF.
+
+At the reset tolerances (``FREQ_TOL`` 16, ``PHASE_TOL`` 0x200) the reference
+model reports steady full-scale tones on bins and half bins settled in every
+frame from bin 13 to bin 255, at each of 12 starting phases
+(``model/sweep.py settle``), and tones at quarter bins from bin 12.75 to
+bin 255.25 (``--step 4``). Tones between the quarter-bin points were not
+swept. Below bin 13 the truncation bias of the transform's DC bin moves F
+by up to 29/256 bin and d by up to 0x29A from frame to frame, so a source
+there needs a ``FREQ_TOL`` of 29 and a ``PHASE_TOL`` of 0x2A0 at least. At
+bin 255.5 the peak moves between bins
+255 and 0, F jumps between the two ends of its range and dF by about 65,530,
+so such a tone is reported not settled at those frames whatever the
+tolerances.
 
 2.10 Records
 ------------
@@ -263,7 +278,8 @@ Each frame gives a peak record (type 1) when its interpolation ends and a fine
 record (type 2) when its CORDIC ends. A configuration read gives a reply
 record (type 3). The field layouts are in the interface description. Peak
 records leave in hop order, fine records in hop order and replies in request
-order. The order between the three kinds is not specified.
+order. A hop's fine record always follows its own peak record. Apart from
+that, the order between the three kinds is not specified.
 
 3. Timing and Throughput
 ========================
@@ -360,7 +376,8 @@ entries are reserved for configuration replies:
 - A reply is written when the entries in use plus those promised number fewer
   than eight. Otherwise the configuration decoder stalls, no further word is
   read from the sample FIFO, and ``s_axis_tready`` falls once that FIFO is
-  full. Replies are never dropped.
+  full. A reply is dropped only when a flush discards its read while the
+  read waits (section 6.2).
 
 5. Configuration
 ================
@@ -396,8 +413,11 @@ bypassed, so the resets are controlled from the pins.
 ----------------------------
 
 A reset of either domain flushes both sides of the sample FIFO. Neither
-pointer is cleared asynchronously while the other side can sample it. The
-``clk_ddc`` side holds ``s_axis_tready`` low, raises a flush request, and
+pointer is cleared asynchronously while the other side can sample it, and
+nor is their write enable. That enable is a ``clk_ddc`` register without a
+reset, which a reset clears at the next edge through ``s_axis_tready``, so
+the memory and the pointers always take the same write. The ``clk_ddc`` side
+holds ``s_axis_tready`` low, raises a flush request, and
 clears its write pointer only when the core acknowledges that it has stopped
 reading and cleared its read pointer. The request and the acknowledgement are
 levels that cross through ``tsa_sync``. A core reset flushes the FIFO through
@@ -407,8 +427,18 @@ On a flush the core clears its sample count, discards every frame in flight
 (in the window store, the transform, the peak search and the fine stage),
 suppresses every record of those frames not yet written to the output FIFO,
 and invalidates the settle reference. Entries of the output FIFO promised to
-suppressed records are withdrawn. Words still in the sample FIFO,
-configuration words among them, are discarded.
+suppressed records are withdrawn.
+
+The flush reaches the core in the core cycle in which the synchronized
+request first arrives. Every accepted word that the core has not taken by
+the end of that cycle is discarded, configuration words among them. A read
+that waits for room in the output FIFO is one of them and gets no reply.
+The frames in flight are at most the three started last. The peak record is
+written 550 core cycles after the window store takes a frame's last sample,
+and the fine record 700 to 711 cycles after it (715 to 726 in the speed
+grade), while frames start at least 256 cycles apart. These latencies were
+measured in bench runs of the base at 7.272 ns and 6.666 ns and of the
+speed grade.
 
 6.3 Reset of one domain alone
 -----------------------------
@@ -429,11 +459,11 @@ output FIFO                    emptied                        kept, drains norma
 =============================  =============================  =============================
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` rises only after the flush handshake has ended, a few
-``clk_ddc`` cycles after the later reset is released. A word offered in the
-first cycle after a reset ends is therefore held by the source until
-``s_axis_tready`` rises, and it becomes sample 0 (or the first configuration
-word) of the new stream. After a reset the first frame needs 128 new samples.
+``s_axis_tready`` rises only after the flush handshake has ended, 10 or 11
+``clk_ddc`` cycles after the later reset is released at the rated clocks. A
+word offered in the first cycle after a reset ends is therefore held by the
+source until ``s_axis_tready`` rises, and it becomes sample 0 (or the first
+configuration word) of the new stream. After a reset the first frame needs 128 new samples.
 
 7. Scan and Test
 ================
@@ -464,8 +494,16 @@ W      Logic cells   Area (um²)
 =====  ============  ==============
 
 W is set to 11, the width nearest the planned 31,000 cells. At W = 11 the
-reference model finds no wrapped node for full-scale tones on and between bins
-across the band, and the coarse frequency lies within 13/256 bin of the tone.
+reference model finds no wrapped node for full-scale tones on bins and half
+bins across the band at 120 starting phases each (``model/sweep.py
+accuracy``), and the coarse frequency lies within 19/256 bin of the tone.
+Errors over 13/256 bin occur only from bin 0.5 to bin 3.5, where the
+truncation bias of the transform's DC bin reaches the peak's neighbours
+(fixed-point FFT scaling paper, on the rotated FFT). From bin 4 to bin 255.5
+the error is at most 13/256 bin, and at phase 0 at most 11/256 bin across
+the band. Between the half-bin points the interpolation adds an error of its
+own. At quarter bins and 24 starting phases (``--step 4 --phases 24``) the
+model gives up to 20/256 bin below bin 4 and up to 17/256 bin above it.
 The planned size is corrected to about 45,000 logic cells and 810,000 um² of
 logic before scan replacement. The estimate of 31,000 missed the cell count
 but not the area, which lies within 4% of the 840,000 um² in the plan.
