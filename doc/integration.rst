@@ -798,8 +798,11 @@ levels' lock, design, bench and coverage, each level's mutants (one at a
 time within a process), the base, final, speed grade and low-power flows
 through placement with their checks and ``signoff run --early``, the metal
 fix's ``--early`` run on its synthesized netlist, the four-state checks of
-the base and the low-power grade, the formal checks, and survivor 28's
-bench check and proof in a chain of their own. On a clean clone of commit
+the base and the low-power grade, the formal checks, survivor 28's bench
+check and proof in a chain of their own, and the sample FIFO's reset check
+in another. On a clean clone of commit aee3324 with an empty ``HOME``,
+``.ci/run`` gave "28 passed, 0 failed" in 17 min 18 s, with a layout build
+beside it. On a clean clone of commit
 f325095 with an empty ``HOME``, ``.ci/run`` gave "27 passed, 0 failed" in
 11 min 59 s on an otherwise idle machine. With survivor 28's checks on the
 formal chain it had taken 22 min 1 s (commit 7dfc459, with a build of the

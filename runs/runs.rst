@@ -96,6 +96,9 @@ release-6   sign-off    +0.193    0.000      +0.040     0           0        1,1
 release-6   sign-off    +0.222    0.000      +0.037     0           0        1,075,549       speed grade: PASS, dev-6's hashes
 release-6   sign-off    +0.125    0.000      +0.040     0           0        1,130,718       metal fix: PASS, frozen 5 of 5
 release-6   sign-off    +0.053    0.000      +0.034     0           0        1,081,119       low-power grade, 82.95 mW: PASS, lp-2's hashes
+dev-7       repair      -0.234    -0.234     +0.006     0           0        1,082,248       low-power grade, 28 rebuffers in series, stopped
+dev-7       repair      +0.130    0.000      +0.033     0           0        not recorded    speed grade, SRAM pin slew fixed by sizing
+dev-7       repair      +0.079    0.000      +0.030     0           0        not recorded    low-power grade, route repair without buffers
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -139,6 +142,9 @@ of the grade. ``levels-1.rst`` gave the base scripts a level setting
 grade, and rebuilt the four levels to dev-6's stage hashes. ``release-6.rst``
 is release 1.4, the five levels built and signed off from a clean
 checkout with the stage hashes of dev-6 and lp-2 at every level.
+``dev-7.rst`` lays the five levels out again after the sample FIFO's write
+enable lost its reset, and found rebuffer chains of the route stage and a
+slew that the repair stage left.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the

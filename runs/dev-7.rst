@@ -1,0 +1,98 @@
+..
+   ==========================================================================
+   dev-7.rst : the five levels laid out again after the sample FIFO fix
+   ==========================================================================
+
+==========================================================
+Run dev-7: The Five Levels Laid Out Again (not completed)
+==========================================================
+
+1. Purpose
+==========
+
+Commit 1cbbbf3 takes the reset off ``input_valid`` in
+``rtl/tsa_sample_fifo.sv``, the write enable of the sample FIFO's memory
+and of both its pointers. With the asynchronous clear, a reset of
+``rst_ddc_n`` just before a ``clk_ddc`` edge could reach the pointer flops
+before the entry's flops, publish an entry that was not written, and give
+the running core a stale word, a configuration write among them. The same
+RTL is in all five levels, so every level is laid out again from synthesis
+on a new machine with an empty ``build/``, with ``make -j 2 signoff``.
+
+``make check-sample-fifo-reset`` (commit 7d0808b) fails on the old FIFO at
+step 44 (assertion ``fresh_entry``): the write pointer moves on over a slot
+whose flops saw the enable low, and the core takes the slot one cycle before
+the flush request reaches it. With the fix it passes to its bound of 64
+steps (2 min 15 s).
+
+2. Builds
+=========
+
+Three builds were started. None reached the sign-off runs.
+
+===============  =========  ================================================================
+Build            Commit     Outcome
+===============  =========  ================================================================
+first            1cbbbf3    base and final revision to GDS; speed grade's repair stage left
+                            a slew 2.9% over its limit; low-power grade's repair stage
+                            stopped on RSZ-0074 at -0.234 ns
+second           7d0808b    placement and tree databases equal to the first build's; the
+                            final revision's route stage crashed (signal 11)
+third            cfbcb6d    running when this record was written
+===============  =========  ================================================================
+
+The first build's flow timing after the finish stage, before the repair
+stage:
+
+==============  ==============  ===============  =====================================
+Level           Setup (ns)      Hold (ns)        Repair stage
+==============  ==============  ===============  =====================================
+``tsa``         +0.242          +0.055           none (the base has none)
+``tsa_final``   +0.209          +0.056           setup 0.050 ns, repaired
+``tsa_fast``    +0.050          +0.058           slew 0.612 ns against 0.595 ns left
+``tsa_lp``      -0.058          -0.005           stopped, -0.234 ns extracted
+==============  ==============  ===============  =====================================
+
+3. Causes and fixes
+===================
+
+The low-power grade's worst path, ``u_fine/u_cordic/step[0]`` to
+``u_fine/u_cordic/y[3]``, ran through 28 ``rebuffer`` cells (buf_1) in
+series, about 3.4 ns, which the route stage's setup repair had strung on
+the global-route estimate:
+
+.. code-block:: text
+
+   ^ _59728_/Y (sg13g2_o21ai_1)      4.438
+   ^ rebuffer12260/X (sg13g2_buf_1)  4.645
+   ...
+   ^ rebuffer12233/X (sg13g2_buf_1)  7.854
+   -0.234   slack (VIOLATED)
+
+The repair stage then stopped in sizing on a net whose global route did not
+join its pins (RSZ-0074). The second build removed chained rebuffer cells
+after that repair, as placement and the tree stage do (``flow/chains.tcl``).
+The base and the speed grade passed that step, but the final revision's
+route stage crashed in ``GlobalRouter::removeNet`` while removing its 51
+chained cells with the global routes loaded. From cfbcb6d the route
+stage's setup repair sizes, swaps and clones and inserts no buffer.
+
+The speed grade's repair stage found 2 slew violations but
+``repair_design``, which reads no routed wire (EST-0027), changed nothing.
+The pin was ``u_window_store/u_bank[2].u_sram/u_macro/A_DIN[28]``, 460 um
+from its buf_2 driver. The repair stage now sizes the driver of each pin
+still over its limit one step up. On a copy of the first build's database
+it replaced ``place8175`` by a buf_4, and the slew headroom went from -2.9%
+to +11.8% on the new extraction, with setup +0.130 ns and hold +0.033 ns.
+
+The placement and tree stages of the second build, whose scripts had only
+been moved into a shared procedure, gave the first build's databases again
+(their successors were not rebuilt).
+
+4. Not done
+===========
+
+No level of the current RTL has been signed off. The sign-off runs, the own
+checks, the stage-hash record and the figures of ``runs/signoff.csv`` wait
+for a build that completes. The figures in the README are still those of
+release 1.4 (run release-6), whose layouts predate the fix.

@@ -27,7 +27,8 @@ differs from the final revision in Metal1 to Metal5 and Via1 to Via4 only.
 
 ## Targets and results
 
-The figures come from release-6 (release 1.4), which rebuilt every level
+The figures come from release-6 (release 1.4), before the sample FIFO fix
+of the current RTL (see Status). That run rebuilt every level
 to the stage hashes of its development build: dev-6 for the four levels of
 release 1.3 and lp-2 for the low-power grade. The base's and the speed
 grade's databases are still those of release-4, and the final revision's
@@ -61,21 +62,24 @@ fast (min RC) corners of the sign-off command. The runs are recorded in
 
 ## Status
 
-**Closed.** Release 1.4 (tag `v1.4`, commit 6fd2a73) holds the five
-levels. Run release-6 rebuilt it from a clean clone with an empty `build/`
-and an empty `HOME` with `make -j 2 signoff RELEASE=1` and gave `SIGNOFF
-PASS tsa: 30 passed` and `SIGNOFF PASS` with 31 passed for `tsa_final`,
-`tsa_fast`, `tsa_final_m1` and `tsa_lp`, with the release bars. Every
-level's stage hashes equalled those of its development build (dev-6, and
-lp-2 for `tsa_lp`), and all 44 own checks passed. The low-power grade draws
-82.95 mW on the workload against the base's 145.6 mW (limit 116 mW). The
-releases are described in `doc/integration.rst`, section 11.
+**Open.** The sample FIFO's write enable (`input_valid` in
+`rtl/tsa_sample_fifo.sv`) no longer has an asynchronous reset, because a
+sample-side reset just before a `clk_ddc` edge could publish a stale entry
+to the running core (design review, SR-3). `make
+check-sample-fifo-reset` fails on the old FIFO and passes on the new one
+within its bound of 64 steps. The RTL of every level changed with it, so
+the five levels are being laid out again (run dev-7, `runs/dev-7.rst`). No
+level of the current commit is signed off yet, and the table above still
+gives release 1.4's figures, whose layouts predate the fix.
 
-**Open.** `signoff/pending` lists no sign-off row. The low-power grade's
-setup slack of +0.053 ns is thin, on a demodulator path that it does not
-change. The points that rest on less than a check, among them the
-whole-net partial areas of the LEF pins, are listed in
-`doc/integration.rst`, section 13.
+Release 1.4 (tag `v1.4`, commit 6fd2a73) holds the five levels as they
+were before the fix. Run release-6 rebuilt it from a clean clone with an
+empty `build/` and an empty `HOME` with `make -j 2 signoff RELEASE=1` and
+gave `SIGNOFF PASS` at every level with the release bars
+(`doc/integration.rst`, section 11). `make signoff RELEASE=1` compares the
+stage hashes with dev-6's and lp-2's, which the changed RTL no longer
+repeats, until dev-7's record replaces them. The points that rest on less
+than a check are listed in `doc/integration.rst`, section 13.
 
 ## Tools
 
