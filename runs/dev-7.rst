@@ -38,7 +38,9 @@ first            1cbbbf3    base and final revision to GDS; speed grade's repair
                             stopped on RSZ-0074 at -0.234 ns
 second           7d0808b    placement and tree databases equal to the first build's; the
                             final revision's route stage crashed (signal 11)
-third            cfbcb6d    running when this record was written
+third            cfbcb6d    base, speed grade and low-power grade to GDS; the final
+                            revision's repair stage stopped on RSZ-0074 at -0.057 ns, so
+                            neither it nor the metal fix was built
 ===============  =========  ================================================================
 
 The first build's flow timing after the finish stage, before the repair
@@ -85,14 +87,57 @@ still over its limit one step up. On a copy of the first build's database
 it replaced ``place8175`` by a buf_4, and the slew headroom went from -2.9%
 to +11.8% on the new extraction, with setup +0.130 ns and hold +0.033 ns.
 
+In the third build the repair stage gave these figures on its own
+extraction:
+
+==============  ==============  ===============  =====================================
+Level           Setup (ns)      Hold (ns)        Repair stage
+==============  ==============  ===============  =====================================
+``tsa``         +0.277          +0.012           none (flow's figures after finish)
+``tsa_final``   -0.057          +0.058           stopped on RSZ-0074, 4 endpoints
+``tsa_fast``    +0.161          +0.030           a slew of -3.1% mended by sizing
+``tsa_lp``      +0.079          +0.030           hold 0.021 ns, one buffer
+==============  ==============  ===============  =====================================
+
+Without buffering in the route stage's repair, the final revision's
+``u_fine/u_demod/real_high[20]`` missed by 0.057 ns, and drivers such as
+``place9035`` (11 loads) went over the fanout limit of 8. The repair stage's
+setup repair then stopped where the global routes of the database do not
+join a net's pins (net ``_17249_``), as the first build's low-power grade
+did. A repair stage that routes the edited nets globally afresh before it
+sizes, or a route stage that buffers and removes its chains in a session
+without the global routes, is the next step.
+
 The placement and tree stages of the second build, whose scripts had only
 been moved into a shared procedure, gave the first build's databases again
 (their successors were not rebuilt).
 
-4. Not done
+4. Sign-off
 ===========
 
-No level of the current RTL has been signed off. The sign-off runs, the own
-checks, the stage-hash record and the figures of ``runs/signoff.csv`` wait
-for a build that completes. The figures in the README are still those of
-release 1.4 (run release-6), whose layouts predate the fix.
+The sign-off command ran on the third build's databases of the three levels
+that reached GDS, each with its own ``--out``:
+
+==============  ================================================================  =========  ========  ========
+Level           Verdict                                                           Setup      Hold      Power
+==============  ================================================================  =========  ========  ========
+``tsa``         SIGNOFF PASS tsa: 30 passed                                       +0.045 ns  +0.051 ns 147.06 mW
+``tsa_lp``      SIGNOFF PASS tsa_lp: 31 passed                                    +0.079 ns  +0.030 ns 83.63 mW
+``tsa_fast``    SIGNOFF FAIL: 30 passed; failed: record                           +0.161 ns  +0.030 ns 160.57 mW
+==============  ================================================================  =========  ========  ========
+
+The first runs of the base and the low-power grade failed only ``record``:
+884 excepted endpoints against 888 recorded (908 against 900 in the
+low-power grade), since ``input_valid`` lost its reset pin. A ``--record``
+run of the figures' checks wrote their rows into ``runs/signoff.csv``, and
+the second full runs above passed. The speed grade failed ``record`` the
+same way (890 against 894), and its rows were not written.
+
+5. Not done
+===========
+
+The final revision and the metal fix were not laid out, so neither is
+signed off. The own checks of ``make signoff``, the stage-hash record that a
+release must repeat, the speed grade's record rows and the README figures
+wait for a build that completes. The README table still gives release
+1.4's figures.

@@ -148,8 +148,8 @@ slew that the repair stage left.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the
-rows of ``tsa`` by signoff-4, the rows of ``tsa_fast`` by a ``--record``
+rows of ``tsa`` and ``tsa_lp`` by such runs of the figures' checks on
+dev-7's databases, the rows of ``tsa_fast`` by a ``--record``
 run of the figures' checks on release-4's databases after its sign-off
 (fast-4's before), the rows of ``tsa_final`` (with spares) and
-``tsa_final_m1`` by such runs on dev-6's databases, and the rows of
-``tsa_lp`` by such a run on lp-2's.
+``tsa_final_m1`` by such runs on dev-6's databases.

@@ -1,18 +1,18 @@
 name,figure,value
 tsa,bench_spectrum_cycles,256
-tsa,cell_area_um2,1.06306e+06
+tsa,cell_area_um2,1.06563e+06
 tsa,core_area_um2,2.07718e+06
 tsa,die_area_um2,2.16735e+06
-tsa,excepted_endpoints,888
+tsa,excepted_endpoints,884
 tsa,exceptions,32
-tsa,hold_slack_ns,0.060638
+tsa,hold_slack_ns,0.051129
 tsa,max_delays_ns,27.272
 tsa,period_ns,7.272
-tsa,power_mw,145.582
-tsa,setup_slack_ns,0.190393
-tsa,synth_cells,47159
-tsa,timed_endpoints,38686
-tsa,wire_length_um,2.21099e+06
+tsa,power_mw,147.06
+tsa,setup_slack_ns,0.04515
+tsa,synth_cells,47118
+tsa,timed_endpoints,38684
+tsa,wire_length_um,2.22569e+06
 tsa_fast,bench_spectrum_cycles,256
 tsa_fast,cell_area_um2,1.07555e+06
 tsa_fast,core_area_um2,2.07718e+06
@@ -56,16 +56,16 @@ tsa_final_m1,synth_cells,50480
 tsa_final_m1,timed_endpoints,40043
 tsa_final_m1,wire_length_um,2.42585e+06
 tsa_lp,bench_spectrum_cycles,256
-tsa_lp,cell_area_um2,1.08112e+06
+tsa_lp,cell_area_um2,1.08052e+06
 tsa_lp,core_area_um2,2.07718e+06
 tsa_lp,die_area_um2,2.16735e+06
-tsa_lp,excepted_endpoints,908
+tsa_lp,excepted_endpoints,900
 tsa_lp,exceptions,32
-tsa_lp,hold_slack_ns,0.03393
+tsa_lp,hold_slack_ns,0.030488
 tsa_lp,max_delays_ns,27.272
 tsa_lp,period_ns,7.272
-tsa_lp,power_mw,82.9501
-tsa_lp,setup_slack_ns,0.053229
-tsa_lp,synth_cells,47670
-tsa_lp,timed_endpoints,39250
-tsa_lp,wire_length_um,2.27467e+06
+tsa_lp,power_mw,83.6247
+tsa_lp,setup_slack_ns,0.07915
+tsa_lp,synth_cells,47744
+tsa_lp,timed_endpoints,39246
+tsa_lp,wire_length_um,2.26112e+06

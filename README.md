@@ -68,9 +68,13 @@ sample-side reset just before a `clk_ddc` edge could publish a stale entry
 to the running core (design review, SR-3). `make
 check-sample-fifo-reset` fails on the old FIFO and passes on the new one
 within its bound of 64 steps. The RTL of every level changed with it, so
-the five levels are being laid out again (run dev-7, `runs/dev-7.rst`). No
-level of the current commit is signed off yet, and the table above still
-gives release 1.4's figures, whose layouts predate the fix.
+the five levels are being laid out again (run dev-7, `runs/dev-7.rst`). Of
+the current RTL, the base and the low-power grade gave `SIGNOFF PASS`
+(setup +0.045 ns and +0.079 ns, 147.1 mW and 83.6 mW). The speed grade
+failed only the `record` check, and the final revision and the metal fix
+were not laid out, because the final revision's repair stage stopped on
+RSZ-0074. The table above still gives release 1.4's figures, whose layouts
+predate the fix.
 
 Release 1.4 (tag `v1.4`, commit 6fd2a73) holds the five levels as they
 were before the fix. Run release-6 rebuilt it from a clean clone with an
