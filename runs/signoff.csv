@@ -14,19 +14,19 @@ tsa,synth_cells,47118
 tsa,timed_endpoints,38684
 tsa,wire_length_um,2.22569e+06
 tsa_fast,bench_spectrum_cycles,256
-tsa_fast,cell_area_um2,1.07555e+06
+tsa_fast,cell_area_um2,1.07479e+06
 tsa_fast,core_area_um2,2.07718e+06
 tsa_fast,die_area_um2,2.16735e+06
-tsa_fast,excepted_endpoints,894
+tsa_fast,excepted_endpoints,890
 tsa_fast,exceptions,32
-tsa_fast,hold_slack_ns,0.036656
+tsa_fast,hold_slack_ns,0.030025
 tsa_fast,max_delays_ns,26.666
 tsa_fast,period_ns,6.666
-tsa_fast,power_mw,161.018
-tsa_fast,setup_slack_ns,0.221993
-tsa_fast,synth_cells,47397
-tsa_fast,timed_endpoints,39700
-tsa_fast,wire_length_um,2.25414e+06
+tsa_fast,power_mw,160.573
+tsa_fast,setup_slack_ns,0.16092
+tsa_fast,synth_cells,47443
+tsa_fast,timed_endpoints,39698
+tsa_fast,wire_length_um,2.23653e+06
 tsa_final,bench_spectrum_cycles,256
 tsa_final,cell_area_um2,1.13072e+06
 tsa_final,core_area_um2,2.07718e+06
