@@ -124,9 +124,28 @@ set removed 0
 set diodes 0
 set rerouted 0
 set rounds 0
+set held_routes {}
 set problems {}
 
-if {[llength $reasons]} {
+# A repair round is judged on the extraction of the database it wrote. The
+# estimates of the edited nets can be optimistic, so a round that leaves a
+# sign-off limit unmet on its extraction is followed by another, up to
+# eco_rounds rounds in all. A round's setup margin adds what the last
+# round's estimate of the worst slack exceeded its extraction by.
+set eco_rounds 5
+set setup_margin $eco_setup_margin
+set eco_round 0
+set unbuffer_next {}
+set unbuffered 0
+set repair_reasons $reasons
+set slew_now $slew_before
+set load_now $load_before
+set fanout_now $fanout_before
+
+while {[llength $repair_reasons]} {
+    incr eco_round
+    puts "repair round $eco_round: [join $repair_reasons {, }]"
+    set added_before $added
 
     # ------------------------------------------------------------------------
     # Cells and nets before repair
@@ -142,11 +161,50 @@ if {[llength $reasons]} {
         if {![$net isSpecial]} { dict set net_pins [$net getName] [pin_list $net] }
     }
 
+    # Buffers that the last round's setup repair could not take out
+    # (RSZ-0074, below) are removed here by the plain command, which reads
+    # no route, before the global routes are loaded. The nets that take
+    # their loads lose their wires, and are routed again in this round.
+    set merged {}
+    if {[llength $unbuffer_next]} {
+        foreach name $unbuffer_next {
+            set cell [get_cells $name]
+            lappend merged [get_full_name [get_nets -of_objects \
+                [get_pins -of_objects $cell -filter "direction == input"]]]
+        }
+        # The removal estimates the merged net's wire. The last round's
+        # global routes are still loaded and cannot serve a net whose pins
+        # change (GRT-0703), so the estimate is taken from the placement.
+        est::set_parasitics_src placement
+        remove_buffers [get_cells $unbuffer_next]
+        puts "removed buffers: [join $unbuffer_next {, }]"
+        incr unbuffered [llength $unbuffer_next]
+        set unbuffer_next {}
+        foreach name $merged {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+
     # Incremental global route
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
+
+    # The incremental router takes a net as changed when a pin leaves or
+    # joins it, so one load of each merged net is taken off and put back.
+    foreach name $merged {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+    }
 
     # ------------------------------------------------------------------------
     # Repair
@@ -155,8 +213,8 @@ if {[llength $reasons]} {
     # Design repair counts antenna diodes as fanout. Nets over their limit
     # only by their diodes are held, because a buffer there can take gates
     # away from the diodes that protect them.
-    if {$slew_before < $eco_electrical_margin || $load_before < $eco_electrical_margin
-        || [llength $fanout_before]} {
+    if {$slew_now < $eco_electrical_margin || $load_now < $eco_electrical_margin
+        || [llength $fanout_now]} {
         set held {}
         if {[llength $diode_only]} { set held [get_nets -of_objects [get_pins $diode_only]] }
         if {[llength $held]} { set_dont_touch $held }
@@ -188,8 +246,47 @@ if {[llength $reasons]} {
     # not join every net's pins, and rebuffering stopped on one (RSZ-0074 on
     # _22699_). The edited nets carry no parasitics until they are extracted
     # again, and the margins stand in for their wires.
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
+    #
+    # Sizing stops in the same way where the router's tree of a net does not
+    # reach all its loads: a fresh global route of the whole block gave the
+    # same tree. Such a net and its driver are held through the setup and
+    # hold repairs, and the setup repair starts again. What the stopped
+    # repair had done by then, such as pin swaps, stays and is routed.
+    set route_holds 20
+    set held_nets {}
+    set held_cells {}
+    for {set attempt 0} {$attempt <= $route_holds} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {repair_timing -setup -setup_margin $setup_margin \
+                               -skip_buffering -skip_gate_cloning} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == $route_holds
+            || ![regexp {RSZ-0074\] .* for pin '(\S+)' and net '(\S+)'} $text -> pin net]} {
+            error "setup repair: $message"
+        }
+        puts "setup repair: net $net and its driver held, its route tree misses loads (RSZ-0074)"
+        # Buffers on the net that feed a path short of the margin are what
+        # buffer removal would take out. The next round removes them.
+        foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {![string match *_buf_* [get_property $cell ref_name]]} continue
+            set out [get_pins -of_objects $cell -filter "direction == output"]
+            if {[get_property $out slack_max] < $setup_margin} {
+                lappend unbuffer_next [get_full_name $cell]
+            }
+        }
+        lappend held_routes $net
+        lappend held_nets $net
+        lappend held_cells [get_cells -of_objects [get_pins $pin]]
+        set_dont_touch [get_nets $net]
+        set_dont_touch [lindex $held_cells end]
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct
+    foreach net $held_nets { unset_dont_touch [get_nets $net] }
+    foreach cell $held_cells { unset_dont_touch $cell }
+    set setup_estimate [slack slow max]
+    puts "setup margin [format %.3f $setup_margin] ns, estimate after repair [format %.3f $setup_estimate] ns"
 
     # ------------------------------------------------------------------------
     # Legalisation of new and resized cells
@@ -207,7 +304,7 @@ if {[llength $reasons]} {
             lappend locked $inst
         }
     }
-    set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+    incr removed [expr {[dict size $masters] - ([llength [$block getInsts]] - ($added - $added_before))}]
     puts "cells added $added, resized $resized, removed $removed"
 
     detailed_placement
@@ -238,10 +335,12 @@ if {[llength $reasons]} {
         -verbose             1
 
     # Rerouted nets can break the antenna rule again.
-    while {[check_antennas -report_file $run_dir/reports/antenna_eco.rpt] && $rounds < $antenna_rounds} {
+    set antenna_round 0
+    while {[check_antennas -report_file $run_dir/reports/antenna_eco.rpt] && $antenna_round < $antenna_rounds} {
         repair_antennas $antenna_cell -ratio_margin $antenna_margin
         global_connect
         detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+        incr antenna_round
         incr rounds
     }
 
@@ -262,7 +361,33 @@ if {[llength $reasons]} {
     check_placement -verbose -report_file_name $run_dir/reports/check_placement_eco_fill.rpt
     global_connect
 
-} else {
+    # ------------------------------------------------------------------------
+    # The round's database and its extraction
+    # ------------------------------------------------------------------------
+
+    write_db $run_dir/6_1_eco.odb
+    extract $run_dir/6_1_eco.odb $run_dir/6_1_eco
+    read_spef -corner slow $run_dir/6_1_eco_slow.spef
+    read_spef -corner fast $run_dir/6_1_eco_fast.spef
+    summary "round $eco_round"
+
+    set repair_reasons {}
+    if {$eco_round < $eco_rounds} {
+        set setup_now [slack slow max]
+        set setup_margin [expr {$eco_setup_margin + max(0.0, $setup_estimate - $setup_now)}]
+        set hold_now  [slack fast min]
+        lassign [limits] slew_now load_now fanout_now diode_only
+        if {$setup_now < 0 || [llength $unbuffer_next]} {
+            lappend repair_reasons "setup [format %.3f $setup_now] ns"
+        }
+        if {$hold_now < 0}  { lappend repair_reasons "hold [format %.3f $hold_now] ns" }
+        if {$slew_now < 0}  { lappend repair_reasons "slew headroom [format %.1f $slew_now]%" }
+        if {$load_now < 0}  { lappend repair_reasons "load headroom [format %.1f $load_now]%" }
+        if {[llength $fanout_now]} { lappend repair_reasons "fanout [lindex $fanout_now 0]" }
+    }
+}
+
+if {!$eco_round} {
     # Router violations from the route stage
     set handle [open $run_dir/reports/route.rpt]
     regexp -line {^router_violations\s+(\d+)} [read $handle] -> router_violations
@@ -286,11 +411,10 @@ if {$router_violations} { lappend problems "$router_violations router violations
 # Database and views
 # ----------------------------------------------------------------------------
 
-# An unrepaired database is copied as it was read. The copy keeps the
-# source's time, so it is touched, or make would take it as stale.
-if {[llength $reasons]} {
-    write_db $run_dir/6_1_eco.odb
-} else {
+# A repaired database was written by its last round. An unrepaired one is
+# copied as it was read. The copy keeps the source's time, so it is
+# touched, or make would take it as stale.
+if {!$eco_round} {
     file copy -force $run_dir/6_final.odb $run_dir/6_1_eco.odb
     file mtime $run_dir/6_1_eco.odb [clock seconds]
 }
@@ -309,11 +433,8 @@ close $handle
 # Timing after repair
 # ----------------------------------------------------------------------------
 
-if {[llength $reasons]} {
-    extract $run_dir/6_1_eco.odb $run_dir/6_1_eco
-    read_spef -corner slow $run_dir/6_1_eco_slow.spef
-    read_spef -corner fast $run_dir/6_1_eco_fast.spef
-} else {
+# The last round's extraction is loaded already.
+if {!$eco_round} {
     foreach corner {nominal slow fast} {
         file copy -force $run_dir/6_final_$corner.spef $run_dir/6_1_eco_$corner.spef
     }
@@ -341,7 +462,8 @@ report_checks -path_delay min -scenes fast -group_path_count $report_paths \
 # ----------------------------------------------------------------------------
 
 set summary [open $run_dir/reports/eco.rpt w]
-figure $summary repaired                 %12s   [expr {[llength $reasons] ? "yes" : "no"}]
+figure $summary repaired                 %12s   [expr {$eco_round ? "yes" : "no"}]
+figure $summary repair_rounds            %12d   $eco_round
 figure $summary setup_before_ns          %12.3f $setup_before
 figure $summary setup_after_ns           %12.3f $setup_after
 figure $summary hold_before_ns           %12.3f $hold_before
@@ -357,6 +479,8 @@ figure $summary cells_resized            %12d   $resized
 figure $summary cells_removed            %12d   $removed
 figure $summary diodes_added             %12d   $diodes
 figure $summary nets_rerouted            %12d   $rerouted
+figure $summary nets_held_rsz0074        %12d   [llength $held_routes]
+figure $summary buffers_removed_rsz0074  %12d   $unbuffered
 figure $summary router_violations        %12d   $router_violations
 figure $summary antenna_rounds           %12d   $rounds
 figure $summary antenna_nets             %12d   $antennas
