@@ -351,13 +351,13 @@ $(FINAL)/6_1_eco.gds: $(FINAL)/gds.digest
 	$(call final_stage,6_gds,klayout -zz -r flow/gds.py -rd manifest=$(FINAL)/6_1_eco.stream.json)
 
 # SHA-256 of each stage's netlist and DEF, written beside the stages and
-# compared with a recorded run, by default the development build dev-6. A
+# compared with a recorded run, by default the development build dev-7. A
 # difference is reported, and with STAGES_EXACT=--exact (RELEASE=1 in make
 # signoff) it fails. The stages are not rebuilt here.
 STAGES          := 1_synth 2_scan 3_floorplan 4_grid 5_place 5_1_stitch 5_2_cts 5_3_hold 5_4_grt 5_4_route 6_final
 FINAL_STAGES    := 1_synth 2_scan 3_floorplan 4_grid 5_place 5_0_spares 5_1_stitch 5_2_cts 5_3_hold 5_4_grt \
                    5_4_route 6_final 6_1_eco
-STAGES_RECORD   ?= runs/stages/dev-6
+STAGES_RECORD   ?= runs/stages/dev-7
 
 .PHONY: stage-hashes final-stage-hashes
 stage-hashes:
@@ -382,9 +382,8 @@ final-stage-hashes:
 	python3 tests/compare_stages.py $(STAGES_EXACT) $(STAGES_RECORD)_tsa_final.sha256 $(FINAL)/stages.sha256
 
 # The speed grade against the record that FAST_STAGES_RECORD names: the
-# development build dev-6, whose speed grade equals release-4's at every
-# stage.
-FAST_STAGES_RECORD ?= runs/stages/dev-6_tsa_fast.sha256
+# development build dev-7.
+FAST_STAGES_RECORD ?= runs/stages/dev-7_tsa_fast.sha256
 
 .PHONY: fast-stage-hashes
 fast-stage-hashes:
@@ -909,7 +908,7 @@ lp-formal: lp-eco check-mutant98
 	TSA_LP_RTL=$(LP_SRC)/rtl sby -f -d $(FORMAL)/lp/fft tests/formal/tsa_peak_mutant.sby fft_lp
 
 # The grade against the record that LP_STAGES_RECORD names.
-LP_STAGES_RECORD ?= runs/stages/lp-2_tsa_lp.sha256
+LP_STAGES_RECORD ?= runs/stages/dev-7_tsa_lp.sha256
 
 .PHONY: lp-stage-hashes
 lp-stage-hashes:

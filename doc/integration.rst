@@ -974,11 +974,17 @@ waiting on a miss. The points below are open or rest on less than a check.
   longer than the limit (design review, FG-1). The bench runs show
   ``nco_start`` in cycle 20 of the step table every time, which is the
   limit. The speed grade's assertion holds it to exactly cycle 20.
-- The repair stage of the final revision and the speed grade can only
-  resize cells and swap pins on the routed database, because buffering
-  there stopped on the router's data (RSZ-0074) or crashed. The setup
-  margin of 0.15 ns at the tree stage covers the remaining estimate error
-  (runs/route-f1.rst).
+- The repair stage on the routed database resizes cells, swaps pins and
+  removes buffers, and inserts buffers only for hold, because buffering
+  for setup there stopped on the router's data (RSZ-0074) or crashed.
+  Where the router's tree of a net misses loads, the stage holds the net
+  and its driver, and removes the net's buffers on a failing path in its
+  next round, before the global routes load. The estimates of the edited
+  nets read up to 0.16 ns better than their extraction, so each round is
+  judged on its own extraction and the next round's margin adds the error.
+  The final revision took three rounds in run dev-7 (runs/dev-7.rst). The
+  route stage's setup repair inserts no buffer either, since on the global
+  route estimate it strung rebuffer chains.
 - A release run leaves the kit's extra DRC rules out above 10,000 cells, so
   the release runs ran the main deck only. The extra rules ran on the
   final revision's databases in signoff-f2, on the base's in signoff-5 and

@@ -3,9 +3,9 @@
    dev-7.rst : the five levels laid out again after the sample FIFO fix
    ==========================================================================
 
-==========================================================
-Run dev-7: The Five Levels Laid Out Again (not completed)
-==========================================================
+=========================================
+Run dev-7: The Five Levels Laid Out Again
+=========================================
 
 1. Purpose
 ==========
@@ -28,7 +28,8 @@ steps (2 min 15 s).
 2. Builds
 =========
 
-Three builds were started. None reached the sign-off runs.
+Four builds were started. The third gave three levels to GDS, and the
+fourth, which changed only the repair stage, gave the other two.
 
 ===============  =========  ================================================================
 Build            Commit     Outcome
@@ -41,6 +42,9 @@ second           7d0808b    placement and tree databases equal to the first buil
 third            cfbcb6d    base, speed grade and low-power grade to GDS; the final
                             revision's repair stage stopped on RSZ-0074 at -0.057 ns, so
                             neither it nor the metal fix was built
+fourth           d4db01f    repair stage in rounds: the final revision to GDS at +0.014 ns
+                            on its extraction, the metal fix on it; the speed grade and
+                            the low-power grade repaired to the third build's databases
 ===============  =========  ================================================================
 
 The first build's flow timing after the finish stage, before the repair
@@ -100,13 +104,54 @@ Level           Setup (ns)      Hold (ns)        Repair stage
 ==============  ==============  ===============  =====================================
 
 Without buffering in the route stage's repair, the final revision's
-``u_fine/u_demod/real_high[20]`` missed by 0.057 ns, and drivers such as
-``place9035`` (11 loads) went over the fanout limit of 8. The repair stage's
-setup repair then stopped where the global routes of the database do not
-join a net's pins (net ``_17249_``), as the first build's low-power grade
-did. A repair stage that routes the edited nets globally afresh before it
-sizes, or a route stage that buffers and removes its chains in a session
-without the global routes, is the next step.
+``u_fine/u_demod/real_high[20]`` missed by 0.057 ns. Drivers such as
+``place9035`` (11 pins) are listed over the fanout limit of 8 by OpenSTA,
+which counts antenna diodes; without the diodes none is over, as sign-off
+counts. The repair stage's setup repair then stopped where the router's
+tree of a net does not reach its loads (net ``_17249_``), as the first
+build's low-power grade did.
+
+The fourth build changed the repair stage alone (commit d4db01f); the
+other stages' databases are the third build's. Trials on copies of the
+final revision's database gave:
+
+=====================================================  ===============================
+Trial                                                  Outcome
+=====================================================  ===============================
+fresh global route of the whole block before repair    the same RSZ-0074 on ``_17249_``
+placement estimate loaded, then the SPEF again          the same RSZ-0074
+net and driver held, repair again                      -0.065 ns extracted
+``remove_buffers`` on the net's buffer, fresh session  +0.013 ns estimated
+=====================================================  ===============================
+
+The net's driver ``_57062_`` (nand3_1) feeds ``place7654`` (buf_2) and two
+gates; the buffer costs 0.211 ns on the worst path, and the repair's
+buffer removal is the move that read the broken tree. The stopped repair
+had already swapped pins, and its estimates of the edited nets read up to
+0.16 ns better than the extraction that followed. The repair stage now:
+
+- holds such a net and its driver and repairs again;
+- removes the net's buffers that feed a path short of the margin in the
+  next round, before the global routes load, with the placement estimate
+  (with the last round's routes loaded the removal stopped on GRT-0703);
+- judges every round on the extraction of the database it wrote, and
+  repairs again, up to five rounds, while a sign-off limit is unmet;
+- adds the last round's estimate error to the next round's setup margin.
+
+The final revision's repair stage in the fourth build:
+
+=====  ===============  =========================  ===================  ==========
+Round  Setup margin     Work                       Estimate after (ns)  Extracted
+=====  ===============  =========================  ===================  ==========
+1      0.050 ns         net held, 1 resized, pins  +0.031               -0.065 ns
+2      0.147 ns         ``place7654`` removed      +0.142               -0.016 ns
+3      0.208 ns         2 resized, pins swapped    +0.184               +0.014 ns
+=====  ===============  =========================  ===================  ==========
+
+Hold stayed at +0.058 ns, and 109 nets were routed again with no router
+violation or antenna net. The speed grade's and the low-power grade's
+repair stages, run again with the new script, gave their third-build
+databases bit for bit.
 
 The placement and tree stages of the second build, whose scripts had only
 been moved into a shared procedure, gave the first build's databases again
