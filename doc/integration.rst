@@ -499,21 +499,22 @@ base's.
 
 What changes for the chip:
 
-- Workload power is 82.95 mW against the base's 145.58 mW, in functional
-  mode at the typical corner over the whole workload run (run lp-2). The
-  clock network takes 29.06 mW of it, against 47.84 mW.
+- Workload power is 83.62 mW against the base's 147.06 mW, in functional
+  mode at the typical corner over the whole workload run (run dev-7). The
+  clock network takes 29.78 mW of it, against 49.24 mW.
 - The timing models, netlist and SPEF are the grade's own and must be taken
   together with its GDS. The bank gates stand on the root clock beside the
   stage gates, so the tree is as deep as the base's. ``clk_core`` reaches
-  the registers 1.669 ns after the port at the slow corner (base 1.742 ns),
-  and the port skew is 0.137 ns (base 0.143 ns).
+  the registers 1.680 ns after the port at the slow corner (base 1.809 ns),
+  and the port skew is 0.128 ns (base 0.147 ns), in run dev-7.
 - The grade has 9,467 flops on its nine chains (base 9,341) and 29 clock
   gates, every one opened by ``scan_en``.
 
 The grade was signed off in its development build lp-2 and again in run
-release-6 of release 1.4, which rebuilt it to lp-2's stage hashes, with
-setup slack +0.053 ns and hold slack +0.034 ns over all corners and both
-modes, and a static IR drop of 0.15%.
+release-6 of release 1.4, which rebuilt it to lp-2's stage hashes. With
+the current RTL it was signed off in run dev-7, with setup slack +0.079 ns
+and hold slack +0.030 ns over all corners and both modes, and a static IR
+drop of 0.15%.
 
 11. Releases
 ============
@@ -922,8 +923,9 @@ waiting on a miss. The points below are open or rest on less than a check.
   access that violates its own setup or hold at the reset changes only the
   addressed words and the output register.
 - The RTL comparison of the command rests 148 of 29,154 compare points
-  (base), 287 of 30,080 (final revision and metal fix) and 198 of 29,876
-  (speed grade) on random cycles. The final configuration also lists ``u_peak.rank_valid[0]``,
+  (base), 284 of 30,080 (final revision; 283 in the metal fix), 186 of
+  29,876 (speed grade) and 148 of 29,532 (low-power grade) on random cycles
+  in run dev-7. The final configuration also lists ``u_peak.rank_valid[0]``,
   which synthesis keeps as the constant 1, under ``[[retimed]]``
   (runs/signoff-f1.rst). The speed grade's lists the NCO table address
   ``phase[13:8]``, which synthesis moves into the table's read port
@@ -1003,8 +1005,11 @@ waiting on a miss. The points below are open or rest on less than a check.
 - The extra DRC rules of the kit ran on the low-power grade's GDS in its
   development build lp-2, whose databases release-6 rebuilt, and found no
   marker. The release run left them out, as for the other levels.
-- The grade's setup slack of +0.053 ns is thin, on a demodulator path that
-  the grade does not change (the base reads +0.190 ns there by placement).
+- The setup slack is thin in run dev-7: +0.014 ns in the final revision and
+  +0.012 ns in the metal fix, on the demodulator's carry path
+  (``u_fine/u_demod/real_high``), and +0.045 ns in the base. The low-power
+  grade read +0.053 ns on a demodulator path in lp-2 and +0.079 ns in
+  dev-7. These paths move with each placement of the same RTL.
 - The fanout split of the tree stage acts only on the low-power grade. In
   the other levels no clock buffer has more than 8 loads after the tree,
   and their tree databases are unchanged (runs/levels-1.rst).

@@ -160,8 +160,8 @@ been moved into a shared procedure, gave the first build's databases again
 4. Sign-off
 ===========
 
-The sign-off command ran on the third build's databases of the three levels
-that reached GDS, each with its own ``--out``:
+The sign-off command first ran on the third build's databases of the three
+levels that reached GDS, each with its own ``--out``:
 
 ==============  ================================================================  =========  ========  ========
 Level           Verdict                                                           Setup      Hold      Power
@@ -176,13 +176,37 @@ The first runs of the base and the low-power grade failed only ``record``:
 low-power grade), since ``input_valid`` lost its reset pin. A ``--record``
 run of the figures' checks wrote their rows into ``runs/signoff.csv``, and
 the second full runs above passed. The speed grade failed ``record`` the
-same way (890 against 894), and its rows were not written.
+same way (890 against 894). A ``--record`` run wrote its rows, and its
+second full run gave SIGNOFF PASS tsa_fast: 31 passed (commit d275983).
+
+After the fourth build, ``make -j 2 signoff SIGNOFF_JOBS=4 SIGNOFF_LEVELS=3``
+ran at commit e04d013 on the five levels' databases, which it did not
+rebuild except for the final revision's GDS and the metal fix. The
+``--record`` runs of the final revision and the metal fix ran beside it,
+since their rows were dev-6's:
+
+==================  ================================================================  =========  ========  =========
+Level               Verdict in ``make signoff``                                       Setup      Hold      Power
+==================  ================================================================  =========  ========  =========
+``tsa``             SIGNOFF PASS tsa: 30 passed                                       +0.045 ns  +0.051 ns 147.06 mW
+``tsa_final``       SIGNOFF PASS tsa_final: 31 passed                                 +0.014 ns  +0.058 ns 150.37 mW
+``tsa_fast``        SIGNOFF PASS tsa_fast: 31 passed                                  +0.161 ns  +0.030 ns 160.57 mW
+``tsa_final_m1``    SIGNOFF FAIL: 30 passed; failed: record                           +0.012 ns  +0.058 ns 150.38 mW
+``tsa_lp``          SIGNOFF PASS tsa_lp: 31 passed                                    +0.079 ns  +0.030 ns 83.62 mW
+==================  ================================================================  =========  ========  =========
+
+The final revision's rows were written before that run's ``record`` check
+read them. The metal fix's run read the old rows and failed ``record``
+alone (synthesized cells, area, wire length and excepted endpoints); its
+full run after the ``--record`` run, with its own ``--out``, gave
+SIGNOFF PASS tsa_final_m1: 31 passed. The own checks of ``make signoff`` gave OWNCHECKS.
+The stage hashes of the five levels became the record that a release must
+repeat (``runs/stages/dev-7_*.sha256``, commit e04d013).
 
 5. Not done
 ===========
 
-The final revision and the metal fix were not laid out, so neither is
-signed off. The own checks of ``make signoff``, the stage-hash record that a
-release must repeat, the speed grade's record rows and the README figures
-wait for a build that completes. The README table still gives release
-1.4's figures.
+No release run has rebuilt dev-7 from a clean clone with an empty
+``build/``, so no release tag holds the current RTL, and the rebuild of the
+databases to dev-7's stage hashes is not shown. The setup slack of the
+final revision (+0.014 ns) and the metal fix (+0.012 ns) is thin.

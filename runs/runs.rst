@@ -99,6 +99,12 @@ release-6   sign-off    +0.053    0.000      +0.034     0           0        1,0
 dev-7       repair      -0.234    -0.234     +0.006     0           0        1,082,248       low-power grade, 28 rebuffers in series, stopped
 dev-7       repair      +0.130    0.000      +0.033     0           0        not recorded    speed grade, SRAM pin slew fixed by sizing
 dev-7       repair      +0.079    0.000      +0.030     0           0        not recorded    low-power grade, route repair without buffers
+dev-7       repair      +0.014    0.000      +0.058     0           0        1,129,085       final, three repair rounds, one buffer removed
+dev-7       sign-off    +0.045    0.000      +0.051     0           0        1,065,632       base: PASS, third build
+dev-7       sign-off    +0.014    0.000      +0.058     0           0        1,129,085       final with spares: PASS, fourth build
+dev-7       sign-off    +0.161    0.000      +0.030     0           0        1,074,792       speed grade: PASS, third build
+dev-7       sign-off    +0.012    0.000      +0.058     0           0        1,129,085       metal fix: PASS, 30 spares, 2 spare diodes
+dev-7       sign-off    +0.079    0.000      +0.030     0           0        1,080,524       low-power grade, 83.62 mW: PASS
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
 The figures of the final revision's route rows come from its repair stage,
@@ -143,13 +149,11 @@ grade, and rebuilt the four levels to dev-6's stage hashes. ``release-6.rst``
 is release 1.4, the five levels built and signed off from a clean
 checkout with the stage hashes of dev-6 and lp-2 at every level.
 ``dev-7.rst`` lays the five levels out again after the sample FIFO's write
-enable lost its reset, and found rebuffer chains of the route stage and a
-slew that the repair stage left.
+enable lost its reset, found rebuffer chains of the route stage and a slew
+that the repair stage left, and gave the repair stage its rounds on its own
+extraction; the five levels were signed off on its databases.
 
 ``signoff.csv`` beside this file is written by ``signoff run
 signoff/NAME.toml --record`` and is committed as those runs wrote it: the
-rows of ``tsa`` and ``tsa_lp`` by such runs of the figures' checks on
-dev-7's databases, the rows of ``tsa_fast`` by a ``--record``
-run of the figures' checks on release-4's databases after its sign-off
-(fast-4's before), the rows of ``tsa_final`` (with spares) and
-``tsa_final_m1`` by such runs on dev-6's databases.
+rows of every level by such runs of the figures' checks on dev-7's
+databases.

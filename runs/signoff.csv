@@ -28,33 +28,33 @@ tsa_fast,synth_cells,47443
 tsa_fast,timed_endpoints,39698
 tsa_fast,wire_length_um,2.23653e+06
 tsa_final,bench_spectrum_cycles,256
-tsa_final,cell_area_um2,1.13072e+06
+tsa_final,cell_area_um2,1.12908e+06
 tsa_final,core_area_um2,2.07718e+06
 tsa_final,die_area_um2,2.16735e+06
-tsa_final,excepted_endpoints,988
+tsa_final,excepted_endpoints,990
 tsa_final,exceptions,32
-tsa_final,hold_slack_ns,0.039741
+tsa_final,hold_slack_ns,0.058116
 tsa_final,max_delays_ns,27.272
 tsa_final,period_ns,7.272
-tsa_final,power_mw,150.678
-tsa_final,setup_slack_ns,0.192976
-tsa_final,synth_cells,50355
-tsa_final,timed_endpoints,40043
-tsa_final,wire_length_um,2.41663e+06
+tsa_final,power_mw,150.366
+tsa_final,setup_slack_ns,0.014181
+tsa_final,synth_cells,50546
+tsa_final,timed_endpoints,40044
+tsa_final,wire_length_um,2.42025e+06
 tsa_final_m1,bench_spectrum_cycles,256
-tsa_final_m1,cell_area_um2,1.13072e+06
+tsa_final_m1,cell_area_um2,1.12908e+06
 tsa_final_m1,core_area_um2,2.07718e+06
 tsa_final_m1,die_area_um2,2.16735e+06
-tsa_final_m1,excepted_endpoints,988
+tsa_final_m1,excepted_endpoints,990
 tsa_final_m1,exceptions,32
-tsa_final_m1,hold_slack_ns,0.039741
+tsa_final_m1,hold_slack_ns,0.058116
 tsa_final_m1,max_delays_ns,27.272
 tsa_final_m1,period_ns,7.272
-tsa_final_m1,power_mw,150.688
-tsa_final_m1,setup_slack_ns,0.124976
-tsa_final_m1,synth_cells,50480
-tsa_final_m1,timed_endpoints,40043
-tsa_final_m1,wire_length_um,2.42585e+06
+tsa_final_m1,power_mw,150.379
+tsa_final_m1,setup_slack_ns,0.011775
+tsa_final_m1,synth_cells,50428
+tsa_final_m1,timed_endpoints,40044
+tsa_final_m1,wire_length_um,2.43003e+06
 tsa_lp,bench_spectrum_cycles,256
 tsa_lp,cell_area_um2,1.08052e+06
 tsa_lp,core_area_um2,2.07718e+06
