@@ -1005,6 +1005,10 @@ waiting on a miss. The points below are open or rest on less than a check.
 - The extra DRC rules of the kit ran on the low-power grade's GDS in its
   development build lp-2, whose databases release-6 rebuilt, and found no
   marker. The release run left them out, as for the other levels.
+- In run dev-7 the base's view check failed one item: the shift-mode slow
+  model of ``rst_core_n`` reads 0.0217 ns pessimistic against the block,
+  over the check's bound of 0.020 ns (``wrapper_shift_slow``). The cause
+  was not traced; the model errs on the safe side for the chip.
 - The setup slack is thin in run dev-7: +0.014 ns in the final revision and
   +0.012 ns in the metal fix, on the demodulator's carry path
   (``u_fine/u_demod/real_high``), and +0.045 ns in the base. The low-power

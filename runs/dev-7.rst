@@ -199,7 +199,8 @@ The final revision's rows were written before that run's ``record`` check
 read them. The metal fix's run read the old rows and failed ``record``
 alone (synthesized cells, area, wire length and excepted endpoints); its
 full run after the ``--record`` run, with its own ``--out``, gave
-SIGNOFF PASS tsa_final_m1: 31 passed. The own checks of ``make signoff`` gave OWNCHECKS.
+SIGNOFF PASS tsa_final_m1: 31 passed. ``make signoff`` ended NOT PASSED with 2 failed: the metal fix's level run (``record``, above) and
+``views_check_tsa``: in shift mode at the slow corner the Liberty model of ``rst_core_n`` reads 0.0217 ns pessimistic against the block, over the check's bound of 0.020 ns (``wrapper_shift_slow``); the other 30 items passed. The cause was not traced in this run. Every other own check passed.
 The stage hashes of the five levels became the record that a release must
 repeat (``runs/stages/dev-7_*.sha256``, commit e04d013).
 
@@ -209,4 +210,6 @@ repeat (``runs/stages/dev-7_*.sha256``, commit e04d013).
 No release run has rebuilt dev-7 from a clean clone with an empty
 ``build/``, so no release tag holds the current RTL, and the rebuild of the
 databases to dev-7's stage hashes is not shown. The setup slack of the
-final revision (+0.014 ns) and the metal fix (+0.012 ns) is thin.
+final revision (+0.014 ns) and the metal fix (+0.012 ns) is thin. The base's
+shift-mode slow model of ``rst_core_n`` fails its accuracy bound by 1.7 ps
+(section 4) and is open.

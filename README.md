@@ -61,16 +61,18 @@ fast (min RC) corners of the sign-off command. The runs are recorded in
 
 ## Status
 
-**Signed off at every level (development build dev-7).** The sample FIFO's
+**Open.** Every level is signed off by the command (development build dev-7). The sample FIFO's
 write enable (`input_valid` in `rtl/tsa_sample_fifo.sv`) has no
 asynchronous reset, because a sample-side reset just before a `clk_ddc`
 edge could publish a stale entry to the running core (design review,
 SR-3). `make check-sample-fifo-reset` fails on the old FIFO and passes on
 the new one within its bound of 64 steps. The five levels were laid out
 again from this RTL in run dev-7 (`runs/dev-7.rst`), and on its databases
-the sign-off command gave `SIGNOFF PASS` at every level, and the own checks
-of `make signoff` passed (figures above; the runs are listed in
-`runs/dev-7.rst`, section 4).
+the sign-off command gave `SIGNOFF PASS` at every level (figures above;
+`runs/dev-7.rst`, section 4). One own check of `make signoff` failed and is
+open: the base's Liberty model of `rst_core_n` in shift mode at the slow
+corner reads 0.0217 ns pessimistic against the block, over the view
+check's bound of 0.020 ns. Its cause is not traced.
 
 `make signoff RELEASE=1` compares the stage hashes with dev-7's
 (`runs/stages/dev-7_*.sha256`). No release run has rebuilt dev-7 from a
