@@ -87,6 +87,18 @@ set outputs [lmap port [all_outputs] { get_full_name $port }]
 set freed {}
 if {$mode eq "shift"} { set freed {scan_en} }
 
+# The timer takes the transition of a port held by case analysis at every
+# gate that it shares with a swept port. Held ports are constants in the
+# chip, so they keep no transition and are left out of the sweeps until
+# freed.
+set held_ports [regexp -all -inline {set_case_analysis\s+\S+\s+\[get_ports\s+\{?(\w+)\}?\]} $constraints]
+set held_ports [lmap {-> port} $held_ports { set port }]
+if {![llength $held_ports]} { error "$mode constraints: no port held by case analysis" }
+set swept {}
+foreach port $inputs {
+    if {$port ni $held_ports} { lappend swept $port }
+}
+
 proc paths {args} {
     return [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
 }
@@ -255,11 +267,11 @@ foreach load $load_index {
 # Input checks, one clock at a time, because a port such as rst_core_n is
 # captured by both clocks
 proc sweep_checks {checks} {
-    global clock_index data_index clock_ports inputs
+    global clock_index data_index clock_ports swept
     foreach clock_transition $clock_index {
         set_input_transition $clock_transition [get_ports $clock_ports]
         foreach transition $data_index {
-            set_input_transition $transition [get_ports $inputs]
+            set_input_transition $transition [get_ports $swept]
             write_figures $checks "$clock_transition $transition"
         }
     }
@@ -299,6 +311,7 @@ foreach clock_transition $clock_index {
 
 foreach port $freed {
     unset_case_analysis [get_ports $port]
+    lappend swept $port
     set freed_arcs {}
     foreach clock [all_clocks] {
         foreach {kind delay} {setup max hold min} {

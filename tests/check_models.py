@@ -38,9 +38,7 @@ MODES = {
 
 # Port slack through the models may be below the block's by this much (ns)
 # and never above it by more than the rounding. The models carry a 3 ps
-# guard, and the timer takes the worst slew of every input at a shared gate,
-# so a port whose path meets another input's cone reads a few picoseconds
-# pessimistic (13 ps on rst_core_n in shift mode at the slow corner).
+# guard and add the error of linear interpolation between table points.
 SLACK_TOLERANCE = 0.020
 ROUNDING = 0.0005
 
