@@ -258,18 +258,35 @@ frame carries (section 5.2). The tolerances are unsigned, and ``|dF|`` and
 ``|d|`` are exact, so d = -32768 is settled at a ``PHASE_TOL`` of 0x8000 and
 not at 0x7FFF.
 
-At the reset tolerances (``FREQ_TOL`` 16, ``PHASE_TOL`` 0x200) the reference
-model reports steady full-scale tones on bins and half bins settled in every
-frame from bin 13 to bin 255, at each of 12 starting phases
-(``model/sweep.py settle``), and tones at quarter bins from bin 12.75 to
-bin 255.25 (``--step 4``). Tones between the quarter-bin points were not
-swept. Below bin 13 the truncation bias of the transform's DC bin moves F
-by up to 29/256 bin and d by up to 0x29A from frame to frame, so a source
-there needs a ``FREQ_TOL`` of 29 and a ``PHASE_TOL`` of 0x2A0 at least. At
-bin 255.5 the peak moves between bins
-255 and 0, F jumps between the two ends of its range and dF by about 65,530,
-so such a tone is reported not settled at those frames whatever the
-tolerances.
+The truncation in the transform moves F and d of a steady tone from frame to
+frame by amounts that depend on the tone's phase at each frame start. At the
+reset tolerances (``FREQ_TOL`` 16, ``PHASE_TOL`` 0x200) a steady full-scale
+tone is therefore not certain to be settled in every frame anywhere in the
+band, and the reference model finds occasional frames not settled below
+bin 27, from bin 126 to bin 130 and above bin 249 (run sweep-1). The tone is
+settled in every frame that has a valid reference, at any starting phase and
+any frequency in the range, when both tolerances are at least the values in
+the table below, apart from the frames near bin 255.5 described after it.
+Below bin 16 the truncation bias of the transform's DC bin makes the steps
+larger. The values are stated with a margin over the largest steps found.
+
+The largest steps found and the tolerances stated are:
+
+================  ===============  ===============  ==========  ===========
+Tone              ``|dF|`` found   ``|d|`` found    FREQ_TOL    PHASE_TOL
+================  ===============  ===============  ==========  ===========
+below bin 16      34               0x304            48          0x400
+bin 16 and above  18               0x25E            32          0x300
+================  ===============  ===============  ==========  ===========
+
+A tone within 24/256 bin of bin 255.5 can move its peak between bins 255
+and 0 from one frame to the next, and F then jumps between the two ends of
+its range. With the coarse error within 24/256 bin (section 8), ``|dF|`` of
+such a frame lies between 65,488 and 65,535. It cannot reach 65,536, because
+bin 0 leaves the transform before bin 255 and keeps a tie with it (section
+2.6), so F at bin 255 stays below 32,640. The frame is therefore reported
+not settled at any ``FREQ_TOL`` below 65,488 and passes the frequency test
+at 0xFFFF.
 
 2.10 Records
 ------------
@@ -494,16 +511,23 @@ W      Logic cells   Area (um²)
 =====  ============  ==============
 
 W is set to 11, the width nearest the planned 31,000 cells. At W = 11 the
-reference model finds no wrapped node for full-scale tones on bins and half
-bins across the band at 120 starting phases each (``model/sweep.py
-accuracy``), and the coarse frequency lies within 19/256 bin of the tone.
-Errors over 13/256 bin occur only from bin 0.5 to bin 3.5, where the
-truncation bias of the transform's DC bin reaches the peak's neighbours
-(fixed-point FFT scaling paper, on the rotated FFT). From bin 4 to bin 255.5
-the error is at most 13/256 bin, and at phase 0 at most 11/256 bin across
-the band. Between the half-bin points the interpolation adds an error of its
-own. At quarter bins and 24 starting phases (``--step 4 --phases 24``) the
-model gives up to 20/256 bin below bin 4 and up to 17/256 bin above it.
+reference model finds no wrapped node for full-scale tones in its sweeps
+across the band. The coarse frequency of a full-scale tone lies within the
+bounds below of the tone, at any starting phase and any frequency in each
+range. Below bin 4 the truncation bias of the transform's DC bin reaches the
+peak's neighbours (fixed-point FFT scaling paper, on the rotated FFT), and
+the error is larger. The bounds are stated with a margin over the largest
+errors found in run sweep-1.
+
+The bounds of the coarse error are:
+
+=================  ===============  ===============
+Tone               Largest found    Bound
+=================  ===============  ===============
+below bin 4        24/256 bin       32/256 bin
+bin 4 and above    19/256 bin       24/256 bin
+=================  ===============  ===============
+
 The planned size is corrected to about 45,000 logic cells and 810,000 um² of
 logic before scan replacement. The estimate of 31,000 missed the cell count
 but not the area, which lies within 4% of the 840,000 um² in the plan.

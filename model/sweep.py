@@ -4,13 +4,14 @@
 # ============================================================================
 """Full-scale tones through the reference model at the package's FFT_WIDTH.
 
-    sweep.py accuracy [--step 2] [--phases 120]
-    sweep.py settle   [--step 2] [--phases 12] [--frames 33]
+    sweep.py [--low 0] [--high 256] [--step 16] [--phases 256] [--offset 0]
 
-step is the number of tones a bin (2: on bins and half bins), and phases the
-number of evenly spaced starting phases a tone, phase 0 among them. accuracy
-gives the coarse frequency's error in 1/256 bin, settle the frames that the
-settle test at the reset tolerances reports not settled.
+step is the number of tones a bin from bin low up to bin high, and phases the
+number of evenly spaced frame phases a tone, (index + offset) / phases turn.
+The frame one hop later starts 32 samples on, at another point of the same
+grid, so the pairs of the grid give the settle test of every frame of a
+steady tone whose starting phase is on the grid. The report gives the worst
+coarse error in 1/256 bin and the worst |dF| and |d| by range of bins.
 """
 
 import argparse
@@ -24,91 +25,101 @@ import gen_cases                    # noqa: E402
 import tsa_model as model           # noqa: E402
 
 parser = argparse.ArgumentParser()
-parser.add_argument("kind", choices=("accuracy", "settle"))
-parser.add_argument("--step", type=int, default=2)
-parser.add_argument("--phases", type=int, default=None)
-parser.add_argument("--frames", type=int, default=33)
+parser.add_argument("--low", type=float, default=0.0)
+parser.add_argument("--high", type=float, default=256.0)
+parser.add_argument("--step", type=int, default=16)
+parser.add_argument("--phases", type=int, default=256)
+parser.add_argument("--offset", type=float, default=0.0)
 parser.add_argument("--jobs", type=int, default=3)
 args = parser.parse_args()
-if args.phases is None:
-    args.phases = 120 if args.kind == "accuracy" else 12
+if args.phases % (8 * args.step):
+    parser.error(f"--phases must be a multiple of {8 * args.step} at --step {args.step}")
+
+RANGES    = ((0, 4), (4, 16), (16, 32), (32, 224), (224, 256))
+FREQ_TOL  = model.RESET_VALUES[model.ADDRESS_FREQ_TOL]
+PHASE_TOL = model.RESET_VALUES[model.ADDRESS_PHASE_TOL]
+
+# A dF beyond half the band is the peak moving between bins 255 and 0.
+JUMP = 32768
 
 
-def accuracy(job):
-    tone, phase = job
+def turn(index):
+    return (index + args.offset) / args.phases
+
+
+# ----------------------------------------------------------------------------
+# One tone at every phase of the grid
+# ----------------------------------------------------------------------------
+
+def sweep_tone(tone):
     case = gen_cases.Case.__new__(gen_cases.Case)
-    case.phase = phase / args.phases
-    words, _ = case._tone_words(gen_cases.bin_frequency(tone), gen_cases.FULL_SCALE, model.FRAME_LENGTH)
-    result = model.analyze(words, gen_cases.WIDTH)
-    error = (result["freq"] - round((tone - 128) * 256) + 32768) % 65536 - 32768
-    return tone, phase, abs(error), result["wraps"]
+    frames = []
+    for index in range(args.phases):
+        case.phase = turn(index)
+        words, _ = case._tone_words(gen_cases.bin_frequency(tone), gen_cases.FULL_SCALE, model.FRAME_LENGTH)
+        frames.append(model.analyze(words, gen_cases.WIDTH))
 
+    target = round((tone - 128) * 256)
+    errors = [abs((f["freq"] - target + 32768) % 65536 - 32768) for f in frames]
+    worst = {"tone": tone, "wraps": sum(f["wraps"] for f in frames), "missed": 0, "jumps": [],
+             "error": (max(errors), errors.index(max(errors))), "freq_step": (0, 0), "phase_step": (0, 0)}
 
-def settle(job):
-    tone, phase = job
-    case = gen_cases.Case("sweep")
-    case.phase = phase / args.phases
-    case.tone(gen_cases.bin_frequency(tone), gen_cases.FULL_SCALE,
-              model.FRAME_LENGTH + (args.frames - 1) * model.HOP_LENGTH)
-    frames = case.frames[1:]
-    return (tone, phase, [f["settled"] for f in frames], max(abs(f["freq_step"]) for f in frames),
-            max(abs(f["phase_step"]) for f in frames), sum(f["wraps"] for f in case.frames))
-
-
-# ----------------------------------------------------------------------------
-# Accuracy
-# ----------------------------------------------------------------------------
-
-def report_accuracy(rows):
-    print(f"W = {gen_cases.WIDTH}, {args.step} tones a bin, {args.phases} phases, {len(rows)} frames, "
-          f"{sum(r[3] for r in rows)} wrapped nodes")
-    for label, low, keep in (("every tone, every phase", 0, lambda r: True),
-                             ("every tone, phase 0", 0, lambda r: r[1] == 0),
-                             ("bin 4 and above, every phase", 4, lambda r: True),
-                             ("bin 4 and above, phase 0", 4, lambda r: r[1] == 0)):
-        worst = max((r for r in rows if r[0] >= low and keep(r)), key=lambda r: r[2])
-        print(f"{label:30s} {worst[2]:3d}/256 at bin {worst[0]:g}, phase {worst[1]}/{args.phases}")
-    worst = {}
-    for tone, _, error, _ in rows:
-        worst[tone] = max(worst.get(tone, 0), error)
-    print("tones over 13/256:", " ".join(f"{tone:g} ({error})" for tone, error in sorted(worst.items())
-                                          if error > 13))
+    shift = round((tone - 128) * args.phases / 8) % args.phases
+    for index, previous in enumerate(frames):
+        frame = frames[(index + shift) % args.phases]
+        test = model.settle(frame["phase"], frame["freq"], (previous["phase"], previous["freq"]),
+                            FREQ_TOL, PHASE_TOL)
+        worst["missed"] += 1 - test["settled"]
+        if abs(test["freq_step"]) > JUMP:
+            worst["jumps"].append((abs(test["freq_step"]), abs(test["phase_step"]), index))
+            continue
+        for key in ("freq_step", "phase_step"):
+            worst[key] = max(worst[key], (abs(test[key]), index))
+    return worst
 
 
 # ----------------------------------------------------------------------------
-# Settle test
+# Report by range
 # ----------------------------------------------------------------------------
 
-def report_settle(rows):
-    print(f"W = {gen_cases.WIDTH}, {args.step} tones a bin, {args.phases} phases, {args.frames} frames, "
-          f"{sum(r[5] for r in rows)} wrapped nodes")
-    missed = {}
-    for tone, phase, settled, _, _, _ in rows:
-        if not all(settled):
-            missed.setdefault(tone, 0)
-            missed[tone] += settled.count(False)
-    runs = []
-    for tone in sorted({r[0] for r in rows}):
-        if tone in missed:
-            runs.append(None)
-        elif runs and runs[-1] is not None:
-            runs[-1] = (runs[-1][0], tone)
+def spans(tones, step):
+    found = []
+    for tone in tones:
+        if found and tone - found[-1][1] <= step:
+            found[-1][1] = tone
         else:
-            runs.append((tone, tone))
-    runs = [run for run in runs if run is not None]
-    longest = max(runs, key=lambda run: run[1] - run[0]) if runs else None
-    print("tones with a frame not settled (frames):",
-          " ".join(f"{tone:g} ({count})" for tone, count in sorted(missed.items())))
-    if longest:
-        print(f"settled in every frame from bin {longest[0]:g} to bin {longest[1]:g}")
-        below = [r for r in rows if r[0] < longest[0]]
-        if below:
-            print(f"below bin {longest[0]:g}: largest |dF| {max(r[3] for r in below)}, "
-                  f"largest |d| 0x{max(r[4] for r in below):x}")
+            found.append([tone, tone])
+    return " ".join(f"{low:g}" if low == high else f"{low:g}-{high:g}" for low, high in found)
+
+
+def report(rows):
+    print(f"W = {gen_cases.WIDTH}, bins {args.low:g} to {args.high:g}, {args.step} tones a bin, "
+          f"{args.phases} phases (offset {args.offset:g}), {len(rows) * args.phases} frames, "
+          f"{sum(r['wraps'] for r in rows)} wrapped nodes")
+    print(f"{'bins':10s} {'error/256':>24s} {'|dF|':>24s} {'|d|':>24s} {'missed':>8s}")
+    for low, high in RANGES:
+        part = [r for r in rows if low <= r["tone"] < high]
+        if not part:
+            continue
+        cells = []
+        for key, form in (("error", "d"), ("freq_step", "d"), ("phase_step", "#x")):
+            row = max(part, key=lambda r: r[key][0])
+            cells.append(f"{row[key][0]:{form}} at {row['tone']:g}, {turn(row[key][1]):.5f}")
+        print(f"{low:3d}-{high:<6d} {cells[0]:>24s} {cells[1]:>24s} {cells[2]:>24s} "
+              f"{sum(r['missed'] for r in part):8d}")
+
+    jumps = [(jump, r["tone"]) for r in rows for jump in r["jumps"]]
+    if jumps:
+        print(f"peak between bins 255 and 0: {len(jumps)} frames at bins "
+              f"{spans(sorted({tone for _, tone in jumps}), 1 / args.step)}, "
+              f"|dF| {min(j[0] for j, _ in jumps)} to {max(j[0] for j, _ in jumps)}, "
+              f"|d| up to {max(j[1] for j, _ in jumps):#x}")
+    print(f"not settled at FREQ_TOL {FREQ_TOL}, PHASE_TOL {PHASE_TOL:#x}:",
+          spans([r["tone"] for r in rows if r["missed"]], 1 / args.step) or "none")
 
 
 if __name__ == "__main__":
-    jobs = [(index / args.step, phase) for index in range(256 * args.step) for phase in range(args.phases)]
+    tones = [index / args.step for index in range(round(args.low * args.step), round(args.high * args.step))]
     with Pool(args.jobs) as pool:
-        rows = pool.map(accuracy if args.kind == "accuracy" else settle, jobs, chunksize=64)
-    (report_accuracy if args.kind == "accuracy" else report_settle)(rows)
+        rows = pool.map(sweep_tone, tones, chunksize=1)
+    report(rows)
