@@ -96,14 +96,12 @@ area and a missing partial cut area, a supply-aware netlist with one cell's
 arc, ``VDD`` listed as a signal pin, and models written without the
 derates.
 
-Release 1.2 is the commit tagged ``v1.2``. Its views are those that
-``make views``, ``make final-views`` and ``make fast-views`` write from the
-databases of run release-4, which rebuilt the three levels from a clean
-checkout. All view checks passed on each level's views in that run, and
-every bad case failed on its own item. The final revision's databases are
-those of release 1.1 (tag ``v1.1``, run release-3). The base's are those of
-release 1.0 (run release-2), because a rebuild of the base gives one of two
-databases at random, both signed off; its figures below are release-4's.
+Release 1.5 is the commit tagged ``v1.5`` (92c988a). Its views are those
+that ``make views``, ``make final-views``, ``make fast-views``, ``make
+m1-views`` and ``make lp-views`` write from the databases of run
+release-7, which rebuilt the five levels from a clean checkout. All view
+checks passed on each level's views in that run, and every bad case failed
+on its own item.
 
 2. Pins
 =======
@@ -168,16 +166,16 @@ the block, so the chip needs no constraint between them beyond its own. The
 clocks are listed below.
 
 ============  ===========  =========  ==================================================
-Clock         Frequency    Pin        Clock tree latency, slow corner (release-4, model)
+Clock         Frequency    Pin        Clock tree latency, slow corner (release-7, model)
 ============  ===========  =========  ==================================================
-clk_core      137.5 MHz    south      0.89 to 1.72 ns
-clk_ddc       80 MHz       west       0.41 to 0.61 ns
+clk_core      137.5 MHz    south      0.98 to 1.80 ns
+clk_ddc       80 MHz       west       0.50 to 0.60 ns
 ============  ===========  =========  ==================================================
 
 In shift mode both clocks run at 25 MHz. The latencies are the Liberty's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the base, with
 the derates and a clock edge of zero transition at the pin. The final
-revision's are 0.90 to 1.90 ns (``clk_core``) and 0.52 to 0.64 ns
+revision's are 0.90 to 1.78 ns (``clk_core``) and 0.51 to 0.61 ns
 (``clk_ddc``).
 
 ``rst_core_n`` and ``rst_ddc_n`` are active low. Each is asserted
@@ -223,8 +221,8 @@ A mid-size buffer (``sg13g2_buf_4``) drives every input and 10 fF loads
 every output in the block's constraints. The uncertainties are 0.22 ns
 (clk_core) and 0.40 ns (clk_ddc) for setup and 0.05 ns for hold. The
 block was signed off with 5% OCV derates on cells and nets, with setup
-slack +0.190 ns and hold slack +0.061 ns over all corners and both modes,
-and 0.143 ns of port skew (release-4). In shift mode every scan port and
+slack +0.045 ns and hold slack +0.051 ns over all corners and both modes,
+and 0.147 ns of port skew (release-7). In shift mode every scan port and
 ``scan_en`` get a quarter of the 40 ns cycle (10.0 ns) on each side, and
 the streams keep their functional budgets.
 
@@ -284,13 +282,16 @@ wrapper that places the macro between registers on every port, with these
 settings and no block netlist, in both modes at every corner. It compares
 each port's slack at each edge with that of the block timed in the same
 context (the wrapper's arrival and required times as the port budgets).
-In release-4 the slack through the models was at most 0.0125 ns (base),
-0.0155 ns (final revision) and 0.0105 ns (speed grade) below the block's
-own, and never above it beyond 0.0005 ns of rounding, at all 2,772
-compared port edges of each level. The view check allows 0.020 ns
-below, and fails a model that reads above. The largest differences come
-from the resets in shift mode, where the timer takes the worst slew of
-every input at gates shared with other inputs. Models written without the
+In release-7 the slack through the models was at most 0.0046 ns (base),
+0.0047 ns (final revision and metal fix), 0.0053 ns (speed grade) and
+0.0049 ns (low-power grade) below the block's own, and never above it
+beyond 0.0005 ns of rounding, at all 2,772 compared port edges of each
+level. The view check allows 0.020 ns below, and fails a model that reads
+above. The differences come from the models' guard of 3 ps and the linear
+interpolation between table points. The tables are written with
+``scan_en`` and ``test_mode`` held at the mode's values and without a
+transition, because the timer would otherwise add the transition of a held
+input at every gate that it shares with the swept port. Models written without the
 derates (slow corner, functional mode) read above the block at all 442
 port edges, by 0.11 ns on ``m_axis_tdata[0]``, and fail the check.
 
@@ -345,7 +346,8 @@ pattern unaltered in the project's netlist simulation of route-7.
 The sign-off command passed on route-7 (signoff-4 and signoff-5), on
 route-f2 (signoff-f2), on both again in release-1 and release-2, on
 release 1.1's databases in release-3, on the three levels of release 1.2
-in release-4 and on the four levels of release 1.3 in release-5, each
+in release-4, on the four levels of release 1.3 in release-5 and on the
+five levels of releases 1.4 and 1.5 in release-6 and release-7, each
 release with its release bars, but it does not
 judge everything. The DRC and LVS runs treat each SRAM as a black
 box, and the insides of the SRAMs are left to the kit. Density was not
@@ -373,10 +375,11 @@ The view check compares the LEF pins of the final revision with those of the
 base revision and fails on any difference. The final revision has separate
 timing models, which must replace the base models together with its GDS,
 netlist and SPEF. The views of the final revision and of the metal fix
-from release-5 pass the view check, with LEF pins and size equal to those
-of the base. The antenna areas of ten pins differ between the base and
-the final revision (and the metal fix) of release-5. All other figures in
-these notes are those of the base revision.
+from release-7 pass the view check, with LEF pins and size equal to those
+of the base. The gate and diffusion areas of eight pins, and the partial
+areas of 111, differ between the base and the final revision (and the
+metal fix) of release-7. All other figures in these notes are those of the
+base revision.
 
 8. Speed Grade
 ==============
@@ -414,19 +417,19 @@ resets, scan chains and port budgets (section 4.1). ``clk_ddc`` stays at
   its peak record. The interface description specifies neither latency.
 - The NCO still runs 21 cycles after the last bin at most, 140.0 ns at
   150 MHz.
-- Power at the workload is 161.0 mW against the base's 145.6 mW
-  (release-4), 10.6% more at a clock 9.1% faster, and the static IR drop
-  0.31% (3.7 mV).
+- Power at the workload is 160.6 mW against the base's 147.1 mW
+  (release-7), 9.2% more at a clock 9.1% faster, and the static IR drop
+  0.31% (3.8 mV).
 
-The speed grade was signed off with setup slack +0.222 ns and hold slack
-+0.037 ns over all corners and both modes, and 0.140 ns of port skew
-(release-4). The worst port slacks at the slow corner in functional mode
-are +0.755 ns on ``m_axis_tready`` and +1.558 ns on the ``m_axis``
-outputs. runs/release-4.rst lists every corner and mode, its stream port
+The speed grade was signed off with setup slack +0.161 ns and hold slack
++0.030 ns over all corners and both modes, and 0.148 ns of port skew
+(release-7). The worst port slacks at the slow corner in functional mode
+are +0.644 ns on ``m_axis_tready`` and +1.431 ns on the ``m_axis``
+outputs. runs/release-7.rst lists every corner and mode, its stream port
 slacks, clock latency and skew, as printed by ``flow/record_figures.py``
 from the sign-off folder. The clock tree of the speed grade is its own. In its slow model ``clk_core`` has a clock tree
-latency of 0.90 to 1.71 ns and ``clk_ddc`` of 0.42 to 0.60 ns, against
-0.89 to 1.72 ns and 0.41 to 0.61 ns in the base's, so a chip that balances
+latency of 0.92 to 1.75 ns and ``clk_ddc`` of 0.42 to 0.61 ns, against
+0.98 to 1.80 ns and 0.50 to 0.60 ns in the base's, so a chip that balances
 its tree against the block must use the speed grade's models.
 The speed grade is not a revision of the final design, and it has no
 second-peak record.
@@ -510,9 +513,8 @@ What changes for the chip:
 - The grade has 9,467 flops on its nine chains (base 9,341) and 29 clock
   gates, every one opened by ``scan_en``.
 
-The grade was signed off in its development build lp-2 and again in run
-release-6 of release 1.4, which rebuilt it to lp-2's stage hashes. With
-the current RTL it was signed off in run dev-7, with setup slack +0.079 ns
+With the current RTL the grade was signed off in run release-7 of release
+1.5, which rebuilt it to dev-7's stage hashes, with setup slack +0.079 ns
 and hold slack +0.030 ns over all corners and both modes, and a static IR
 drop of 0.15%.
 
@@ -533,6 +535,7 @@ Release  Tag   Run commit  Run        Levels                    Own checks
 1.2      v1.2  8cd3cca     release-4  tsa, tsa_final, tsa_fast  26 passed
 1.3      v1.3  1961970     release-5  the four levels           35 passed
 1.4      v1.4  6fd2a73     release-6  the five levels           44 passed
+1.5      v1.5  92c988a     release-7  the five levels           45 passed
 =======  ====  ==========  =========  ========================  ==========
 
 11.1 Release 1.0
@@ -665,6 +668,35 @@ unchanged. Release 1.4 changed the following from release 1.3.
 - Survivor 28 of the final revision and the metal fix is proved invisible
   (section 12.4).
 - ``make signoff`` and ``make test`` cover the five levels.
+
+11.6 Release 1.5
+----------------
+
+Release 1.5 (tag ``v1.5``) holds the repaired sample FIFO and the layouts
+that followed from it. In run release-7 (runs/release-7.rst, commit
+92c988a) ``make -j 2 signoff RELEASE=1`` from a fresh clone with an empty
+``build/`` and an empty ``HOME`` rebuilt the five levels and signed them
+off in 162 minutes on 15 cores. Each level's stage hashes equalled those
+of the development build dev-7 at every stage (base 21, final revision 25,
+speed grade 23, metal fix 3 and low-power grade 23 results), and all 45
+own checks passed. Release 1.5 changed the following from release 1.4.
+
+- The sample FIFO's write enable (``input_valid``) has no reset, so the
+  FIFO memory and both pointers always take the same write (design review,
+  SR-3). ``make check-sample-fifo-reset`` proves it at every level and
+  fails on the old FIFO.
+- The five levels were laid out again (run dev-7). Their figures are in
+  the README and runs/release-7.rst: setup +0.045 ns (base), +0.014 ns
+  (final revision), +0.161 ns (speed grade), +0.012 ns (metal fix) and
+  +0.079 ns (low-power grade).
+- The route stage's setup repair on the global-route estimate inserts no
+  buffer, and the repair stage on the routed database works in rounds,
+  each judged on its own extraction (section 13).
+- The model writer leaves the ports held by case analysis out of its
+  transition sweeps (section 4.2). The base's shift-mode model of
+  ``rst_core_n`` read 0.0217 ns below the block before, over the view
+  check's bound.
+- The stage-hash records of dev-7 are the reference of a release rebuild.
 
 12. Checks Beside the Sign-off Command
 ======================================
@@ -988,12 +1020,9 @@ waiting on a miss. The points below are open or rest on less than a check.
   route stage's setup repair inserts no buffer either, since on the global
   route estimate it strung rebuffer chains.
 - A release run leaves the kit's extra DRC rules out above 10,000 cells, so
-  the release runs ran the main deck only. The extra rules ran on the
-  final revision's databases in signoff-f2, on the base's in signoff-5 and
-  on its release 1.1 database in release-3, on the speed grade's release
-  1.2 GDS in a run of the command's DRC alone (release-4), and on all four
-  levels' GDS in the development build dev-6, whose databases the release
-  rebuilds. None found a marker.
+  the release runs ran the main deck only. For release 1.5 the command's
+  DRC alone ran the main and extra rules on the five GDS files of run
+  release-7 and found no marker (runs/release-7.rst, section 6).
 - The speed grade's synchronizers have 0.606 ns less resolution time than
   the base's. No metastability data of the kit's flops is at hand, so their
   failure rate is not quantified (speed grade specification, section 7).
@@ -1002,18 +1031,11 @@ waiting on a miss. The points below are open or rest on less than a check.
   ("Text file busy"). Its output was not kept, so the cause is not known.
   Since then two parallel mutant runs have passed (runs/signoff-5.rst), and
   CI keeps one mutant at a time within the process of each level.
-- The extra DRC rules of the kit ran on the low-power grade's GDS in its
-  development build lp-2, whose databases release-6 rebuilt, and found no
-  marker. The release run left them out, as for the other levels.
-- In run dev-7 the base's view check failed one item: the shift-mode slow
-  model of ``rst_core_n`` reads 0.0217 ns pessimistic against the block,
-  over the check's bound of 0.020 ns (``wrapper_shift_slow``). The cause
-  was not traced; the model errs on the safe side for the chip.
-- The setup slack is thin in run dev-7: +0.014 ns in the final revision and
-  +0.012 ns in the metal fix, on the demodulator's carry path
+- The setup slack is thin in release-7: +0.014 ns in the final revision
+  and +0.012 ns in the metal fix, on the demodulator's carry path
   (``u_fine/u_demod/real_high``), and +0.045 ns in the base. The low-power
   grade read +0.053 ns on a demodulator path in lp-2 and +0.079 ns in
-  dev-7. These paths move with each placement of the same RTL.
+  release-7. These paths move with each placement of the same RTL.
 - The fanout split of the tree stage acts only on the low-power grade. In
   the other levels no clock buffer has more than 8 loads after the tree,
   and their tree databases are unchanged (runs/levels-1.rst).

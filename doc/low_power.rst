@@ -343,7 +343,10 @@ Run lp-2 is the development build of the grade (runs/lp-2.rst). Its
 figures are compared below with the base's in release-5. Run release-6 of
 release 1.4 rebuilt the grade from a clean checkout to lp-2's stage hashes
 at every stage and signed it off with the release bars at the same figures
-(runs/release-6.rst).
+(runs/release-6.rst). After the sample FIFO's write enable lost its reset,
+the grade was laid out again in run dev-7, and run release-7 of release 1.5
+rebuilt it to dev-7's stage hashes and signed it off at 83.62 mW on the
+workload, with setup slack +0.079 ns and hold slack +0.030 ns.
 
 =====================================  ================  ================
 Figure                                 base, release-5   lp-2

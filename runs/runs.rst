@@ -105,6 +105,11 @@ dev-7       sign-off    +0.014    0.000      +0.058     0           0        1,1
 dev-7       sign-off    +0.161    0.000      +0.030     0           0        1,074,792       speed grade: PASS, third build
 dev-7       sign-off    +0.012    0.000      +0.058     0           0        1,129,085       metal fix: PASS, 30 spares, 2 spare diodes
 dev-7       sign-off    +0.079    0.000      +0.030     0           0        1,080,524       low-power grade, 83.62 mW: PASS
+release-7   sign-off    +0.045    0.000      +0.051     0           0        1,065,632       release 1.5, base: PASS, dev-7's stage hashes
+release-7   sign-off    +0.014    0.000      +0.058     0           0        1,129,085       final with spares: PASS, dev-7's hashes
+release-7   sign-off    +0.161    0.000      +0.030     0           0        1,074,792       speed grade: PASS, dev-7's hashes
+release-7   sign-off    +0.012    0.000      +0.058     0           0        1,129,085       metal fix: PASS, frozen 5 of 5
+release-7   sign-off    +0.079    0.000      +0.030     0           0        1,080,524       low-power grade, 83.62 mW: PASS
 sweep-1     model       ·         ·          ·          ·           ·        ·               coarse error and settle steps at any tone phase
 ==========  ==========  ========  =========  =========  ==========  =======  ==============  ==============================================
 
@@ -153,6 +158,9 @@ checkout with the stage hashes of dev-6 and lp-2 at every level.
 enable lost its reset, found rebuffer chains of the route stage and a slew
 that the repair stage left, and gave the repair stage its rounds on its own
 extraction; the five levels were signed off on its databases.
+``release-7.rst`` is release 1.5, the five levels rebuilt from a clean
+checkout to dev-7's stage hashes and signed off, with the models that keep
+the ports held by case analysis out of their sweeps.
 ``sweep-1.rst`` sweeps steady full-scale tones through the reference model
 for the bounds of the coarse error and the settle tolerances in the
 specification.

@@ -27,14 +27,12 @@ only.
 
 ## Targets and results
 
-The figures come from run dev-7 (`runs/dev-7.rst`), which laid the five
-levels out again from the current RTL: the base, the speed grade and the
-low-power grade in its third build (commit cfbcb6d), the final revision
-and the metal fix in its fourth (commit d4db01f), whose repair stage gives
-the other levels' databases bit for bit. `make signoff` ran on those
-databases at commit e04d013 (see Status). Timing is with extracted parasitics and 5% OCV at the slow (max RC) and
-fast (min RC) corners of the sign-off command. The runs are recorded in
-`runs/`.
+The figures come from release 1.5, run release-7 (`runs/release-7.rst`),
+which rebuilt the five levels from a clean checkout of commit 92c988a to
+the databases of the development build dev-7 and signed them off with the
+release bars. Timing is with extracted parasitics and 5% OCV at the slow
+(max RC) and fast (min RC) corners of the sign-off command. The runs are
+recorded in `runs/`.
 
 | Target | Specification | Base `tsa` | Final `tsa_final` | Speed grade `tsa_fast` | Metal fix `tsa_final_m1` | Low-power `tsa_lp` |
 |---|---|---|---|---|---|---|
@@ -61,27 +59,22 @@ fast (min RC) corners of the sign-off command. The runs are recorded in
 
 ## Status
 
-**Open.** Every level is signed off by the command (development build dev-7). The sample FIFO's
-write enable (`input_valid` in `rtl/tsa_sample_fifo.sv`) has no
-asynchronous reset, because a sample-side reset just before a `clk_ddc`
-edge could publish a stale entry to the running core (design review,
-SR-3). `make check-sample-fifo-reset` fails on the old FIFO and passes on
-the new one within its bound of 64 steps. The five levels were laid out
-again from this RTL in run dev-7 (`runs/dev-7.rst`), and on its databases
-the sign-off command gave `SIGNOFF PASS` at every level (figures above;
-`runs/dev-7.rst`, section 4). One own check of `make signoff` failed and is
-open: the base's Liberty model of `rst_core_n` in shift mode at the slow
-corner reads 0.0217 ns pessimistic against the block, over the view
-check's bound of 0.020 ns. Its cause is not traced.
+**Signed off.** Release 1.5 (tag `v1.5`, commit 92c988a) was rebuilt from a
+clean clone by `make -j 2 signoff RELEASE=1` in run release-7. All five
+levels gave `SIGNOFF PASS` with the release bars, every stage hash equalled
+dev-7's, and all 45 own checks passed (`make signoff: ALL PASSED`). The
+release holds the sample FIFO whose write enable (`input_valid` in
+`rtl/tsa_sample_fifo.sv`) has no asynchronous reset, because a sample-side
+reset just before a `clk_ddc` edge could publish a stale entry to the
+running core (design review, SR-3). `make check-sample-fifo-reset` fails on
+the old FIFO and passes on the new one within its bound of 64 steps. The
+Liberty models of every level read within 0.0053 ns below the block and
+never above it in the view check (`doc/integration.rst`, section 4.2).
 
-`make signoff RELEASE=1` compares the stage hashes with dev-7's
-(`runs/stages/dev-7_*.sha256`). No release run has rebuilt dev-7 from a
-clean clone yet, so no release holds the current RTL. Release 1.4 (tag
-`v1.4`, commit 6fd2a73) holds the five levels as they were before the
-sample FIFO fix; run release-6 rebuilt it from a clean clone and gave
-`SIGNOFF PASS` at every level with the release bars (`doc/integration.rst`,
-section 11). The points that rest on less than a check are listed in
-`doc/integration.rst`, section 13.
+The ECO and metal fix scripts in `eco/` are all used by the current
+layouts, and none is kept outside the build. The release history is in
+`doc/integration.rst`, section 11, and the points that rest on less than a
+check are listed in section 13.
 
 ## Tools
 
